@@ -1,0 +1,251 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by reviewers who had only
+the requirements and the plan, and who worked concrete cases through it. A
+second reading of the plan added six cases, and a fresh review of the
+finished specification added the rest. Each row gives the failing case as
+found, its severity, the fix in the specification and the design, and the
+testbench run or sign-off run that covers it. Bench runs are named by their
+plusargs (``test=NAME``) in ``tb/trn_top_tb.sv``.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - PHY budgets written against the clock port. The top's 430 um branch to
+       a partition's clock pin takes 150 to 200 ps at SS, so every
+       ``phy_wdata`` bit misses setup by 50 to 110 ps in flat timing and
+       every ``phy_rdata`` bit gains about 150 ps of hold at FF, while each
+       level passes alone.
+     - High
+     - Budgets count from the mean clock arrival at the registers of each
+       level (``at_mean_arrival``), and the top's registers are balanced to
+       the partitions' register arrival.
+     - constraints of both levels; flat timing script at SS and FF (next
+       step of the project, not yet run)
+   * - DR-2
+     - Delay range 28 to 35: word 4 never reaches slot 7 and is never
+       written, and slots 0 to 3 carry the previous row's passes into the
+       next row. A one-point sweep reports no eye.
+     - High
+     - Staging word set to fail at each word's first step inside the range,
+       committed after its last step inside the range.
+     - ``test=ranges``
+   * - DR-3
+     - A reset in mid-packet misaligns the management stream: a data word is
+       parsed as a header, or a cut response keeps sending its tail.
+     - High
+     - Framing on the ``mgmt_clk`` side, start bit through the FIFO, drop
+       until start on the ``clk`` side, cut requests dropped, cut responses
+       completed with trailer RESET, readies gated by reset.
+     - ``test=reset_core``, ``test=reset_mgmt``, ``test=reset_sweep``
+   * - DR-4
+     - A clock-gated bank sees no edge during reset and keeps X or its old
+       value.
+     - High
+     - Every gate's enable is ORed with the bank's reset; the minimum reset
+       length covers the latch.
+     - ``test=reset_core`` (every register read in the first access after
+       reset); four-state reset simulation (next step, not yet run)
+   * - DR-5
+     - A record of bounds, center and eye flag needs 34 bits, and four do not
+       fit a 128-bit word.
+     - Medium
+     - The record holds the bounds and the eye flag (23 bits); the center is
+       computed on read and on apply.
+     - ``test=errors`` (odd bound sums, no eye), ``test=read_training``
+   * - DR-6
+     - One role bit for both directions: a write training swaps the sets
+       again and the read half of the new current set is stale; ``rst_n``
+       alone resets the role while the SRAMs keep their contents.
+     - High
+     - A role bit per direction and a valid bit per set and direction,
+       cleared by ``rst_n``; invalid records read 0 and are never applied.
+     - ``test=sequence``
+
+Second reading of the plan
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The third training of a direction swaps the role back to a set whose
+       valid bit is still set from the first, so its old rectangles read as
+       valid, and can be applied, for the whole sweep.
+     - High
+     - The valid bit of the new current set is cleared when the role
+       toggles at the start of a training.
+     - ``test=sequence``
+   * - R2-2
+     - In a write sweep the data window was counted from the read latency,
+       so the next point's settings were written after its write beats had
+       begun, and a point could collect its neighbour's errors.
+     - High
+     - The window of a write point is the span of its write beats on
+       ``phy_wdata`` (``h + 6`` onwards); settings go in the gap between
+       those windows and the 6-cycle rule is judged against them.
+     - ``test=write_window``
+   * - R2-3
+     - A read sweep had no defined pattern in the DRAM and no defined start
+       state of the sources per point, so every point after the first could
+       fail.
+     - High
+     - A pattern-load burst (operation 1) precedes every read training, and
+       both source sets restart from their seeds at every burst.
+     - ``test=read_pattern`` (the PHY model returns only what was written)
+   * - R2-4
+     - A PHY that raises ``phy_reg_ready`` 20 cycles after valid made every
+       repeat void again, and the sweep never ended.
+     - High
+     - After a void the sequencer waits for the settings write to be
+       accepted and requests the repeat without writing it again.
+     - ``test=backpressure``
+   * - R2-5
+     - After ``mgmt_rst_n`` alone the rest of a cut request could be taken as
+       a new packet, because the word count is lost in that reset.
+     - Medium
+     - ``mgmt_rst_n`` resets the packet source too, and the first word after
+       it is a header; the drop rule applies to ``rst_n`` alone.
+     - ``test=reset_mgmt``
+   * - R2-6
+     - ``rst_n`` alone lost a request that was fully accepted but not yet
+       answered, and the host waited for ever.
+     - High
+     - The ``mgmt_clk`` side counts requests without a completed response
+       and answers each with trailer RESET after ``rst_n``.
+     - ``test=reset_core``
+
+Review of the specification
+===========================
+
+The finished specification was read once more by a reviewer who had only the
+requirements and the specification.
+Items 1 to 15 were shown with a failing case. Items 16 to 27 of the review
+were behaviour left open (FIFO depth and outstanding requests, write response
+timing, rejected commands, the first point's timing, SRAM port priority, when
+POINTS and VOIDS clear, the tie within a row pair, map contents after reset,
+the sign-off window, host duties); each is now settled in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A write training's end was counted from its write window, so
+       centering could read the last map words before their commit (zero
+       read back, delays 56 to 63 lost with LATENCY 32).
+     - High
+     - The drain counts from the end of the last read-back (``h + L + B -
+       1``) in both directions.
+     - ``test=write_training``, ``test=write_window``
+   * - SR-2
+     - With LATENCY above ``B + G + 5`` later points were requested before a
+       void was known, and the repeat ran at another point's settings.
+     - High
+     - Requests are spaced ``S = max(B + G, L - 2)``, so a point's void is
+       known and repeated before the next request.
+     - ``test=backpressure`` (void and repeat); a void with a long latency
+       and short bursts is not yet a directed case
+   * - SR-3
+     - ``rst_n`` alone withdrew a response word on offer from the
+       ``mgmt_clk`` side, which breaks the stream rules.
+     - Medium
+     - A word on offer stays until accepted; the repair starts with the next
+       word.
+     - ``test=reset_core``
+   * - SR-4
+     - A training leaves the PHY at the last swept point, so a write
+       training straight after a read training fails every lane.
+     - Medium
+     - The host rule is stated: apply read results before a write training.
+     - ``test=sequence``
+   * - SR-5
+     - The ``clk`` FIFO half cleared its pointers 2 ns after its reset
+       indication, and a ``mgmt_clk`` edge could catch a half-switched
+       pointer.
+     - Medium
+     - The ``clk`` half waits 16 cycles, and a peer's indication masks its
+       pointer from the cycle it arrives.
+     - ``test=reset_sweep``
+   * - SR-6
+     - The outputs can still offer a transfer during the reset
+       synchronizer's latency.
+     - Medium
+     - The latency (3 cycles of the clock) is stated as part of the reset
+       behaviour.
+     - ``test=reset_core``
+   * - SR-7
+     - The select broadcast (1,152 nets across the width at 9 sources) does
+       not fit the 20 um middle band.
+     - Medium
+     - A track budget over the front and middle bands on M4 and M6, and a
+       routing cap of about 12 sources.
+     - placement and global route of ``trn_channel`` (runs/)
+   * - SR-8
+     - The back-edge pins lie behind the SRAM row with 3 um to escape.
+     - Medium
+     - The pins are on M5 and run over the SRAMs, which block M1 to M4 only.
+     - placement of ``trn_channel``; floorplan check script
+   * - SR-9
+     - COMMAND lay below the settings, so one packet that wrote both started
+       the training with the old settings.
+     - Low
+     - COMMAND moved to 0x08, after the settings.
+     - ``test=read_training`` (one packet sets and starts)
+   * - SR-10
+     - The reset-length table omitted steps and its total did not cover its
+       own margin.
+     - Low
+     - Recomputed; the minimum is now 100 ns.
+     - ``test=reset_sweep`` at 100 ns
+   * - SR-11
+     - The state of the PHY's command path over ``rst_n`` was undefined.
+     - Low
+     - The PHY's command path is reset with the block; bursts in flight are
+       abandoned.
+     - specification only
+   * - SR-12
+     - The status of a write to a read-only region and the order of status
+       codes were undefined.
+     - Low
+     - BAD_ADDRESS; order BAD_OPCODE, BAD_TARGET, BAD_ADDRESS, BUSY.
+     - ``test=errors``
+   * - SR-13
+     - Centering adds up to 55% to a training.
+     - Low
+     - Stated as the training time; not changed.
+     - none
+   * - SR-14
+     - No gap between the partitions and the top's bottom edge.
+     - Low
+     - Partitions sit 5 um above the edge.
+     - top floorplan
+   * - SR-15
+     - The FIFO data path across the clocks had no bound.
+     - Low
+     - FIFO storage to the reading domain bounded at one reading-clock
+       period, like the pointers.
+     - ``signoff run --early`` of ``trn_top`` (constrained, exceptions)
