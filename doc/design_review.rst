@@ -234,9 +234,9 @@ the sign-off window, host duties); each is now settled in the specification.
      - BAD_ADDRESS; order BAD_OPCODE, BAD_TARGET, BAD_ADDRESS, BUSY.
      - ``test=errors``
    * - SR-13
-     - Centering adds up to 55% to a training.
+     - Centering adds up to 55% to a training (304,000 cycles estimated).
      - Low
-     - Stated as the training time; not changed.
+     - The engine reads rows back to back, 8 cycles a row, so the worst case is 152,000 cycles (27%); stated as the training time.
      - none
    * - SR-14
      - No gap between the partitions and the top's bottom edge.

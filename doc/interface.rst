@@ -49,9 +49,11 @@ One request serves all four channels. With ``h`` the handshake cycle:
      - beat ``k`` as stored, in cycle ``h + LATENCY + k``
 
 ``phy_wdata`` is zero in every cycle outside a write window. Consecutive
-handshakes are at least ``B + G`` cycles apart (B beats, G the gap). With
-``cmd_ready`` and ``phy_reg_ready`` high they are exactly ``B + G`` apart, so
-a sweep of 256-beat bursts at GAP 16 costs 272 cycles a point.
+handshakes are at least ``S = max(B + G, L - 2)`` cycles apart (B beats, G
+the gap, L the latency). With ``cmd_ready`` and ``phy_reg_ready`` high they
+are exactly ``S`` apart, so a sweep of 256-beat bursts at GAP 16 costs 272
+cycles a point. The first request of a training, and the repeat of a void
+point, is presented 2 cycles after the handshake of its settings word.
 
 When ``cmd_ready`` is held low, ``cmd_valid`` and ``cmd_data`` are held, and
 the sweep waits. The data window of the point moves with its handshake.
@@ -69,7 +71,7 @@ request).
 When ``phy_reg_ready`` is held low, the word is held. If it is accepted later
 than 6 cycles before the first cycle of its point's data window, the point is
 void: its burst still runs, its result is dropped, VOIDS counts it, and the
-same point is requested again once the word has been accepted and ``B + G``
+same point is requested again once the word has been accepted and ``S``
 cycles have passed since the void point's handshake. The repeat comes without
 a second settings write. So a slow PHY makes the sweep slower and never stops
 it. A word is never presented during a data window of the training.

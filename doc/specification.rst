@@ -97,7 +97,8 @@ reset ports act directly.
 
 Each partition gets its reset from a top flop of its own, so ``rst_n`` is a
 synchronous input at the partition level. The partition registers it once
-more before use.
+more before use, so it takes no transfer at its ports in the cycle in which
+its ``rst_n`` rises; the top sends nothing to a partition in that cycle.
 
 Minimum length
 --------------
@@ -404,8 +405,9 @@ Top registers
      - POINTS
      - 15:0
      - 0
-     - read; points closed and stored by the current or last training;
-       cleared when TRAIN is accepted
+     - read; points of the current or last training that were not void,
+       counted when their check starts (so at the end of a training, the
+       points stored); cleared when TRAIN is accepted
    * - 0x0B
      - VOIDS
      - 15:0
@@ -566,8 +568,8 @@ Settings write
   The first point's word is presented when the clear is over.
 
 Request
-  The first point's request is presented once its settings word has been
-  accepted and, for a read training, ``S`` cycles after the pattern load's
+  The first point's request is presented 2 cycles after the handshake of
+  its settings word (``phy_reg_ready`` is registered at the pin) and, for a read training, ``S`` cycles after the pattern load's
   handshake. Each later request is presented ``S = max(B + G, L - 2)``
   cycles after the previous handshake, and held until accepted. Requests are
   pipelined: with ``L`` larger than ``G`` the next request is made while the
@@ -582,9 +584,9 @@ Late settings
   A point is void when its settings word is accepted later than cycle
   ``w - 6``, where ``w`` is the first cycle of its window. The burst still
   runs, but the partitions drop its result and VOIDS counts it. The sequencer
-  then waits until the settings word has been accepted and until ``S``
-  cycles have passed since the void point's handshake, and requests the same
-  point again without writing its settings again. The repeat is never void,
+  then waits until the settings word has been accepted (the request follows
+  2 cycles after its handshake) and until ``S`` cycles have passed since the
+  void point's handshake, and requests the same point again without writing its settings again. The repeat is never void,
   so a slow ``phy_reg_ready`` slows the sweep but always lets it finish. The
   PHY applies a word from the cycle after its handshake; the 6 cycles are the
   design's own lead, needed to tell the partitions in time.
@@ -658,8 +660,9 @@ delay[5:3]}`` holds, at bit ``8P + delay[2:0]``, the pass bit of the lane at
 position ``P`` of the group. A commit of the first pass writes the staged
 64-bit word of the group. A commit of a later pass reads the stored word,
 ANDs the staged word into it and writes it back (the SRAM has no write
-mask). The read-modify-write takes three cycles and commits are at least
-``B + G`` cycles apart. Words that no point of the training reaches keep the
+mask). The read-modify-write takes two SRAM cycles, a read and then the
+write of the AND of the staged word and the SRAM output, and commits are at
+least ``B + G`` cycles apart. Words that no point of the training reaches keep the
 zero of the clear.
 
 The top reads map words through the ``map_*`` port with a fixed latency.
@@ -687,12 +690,15 @@ Tie rule
   pair the longest run is taken, and of equally long runs the one with the
   lowest ``d1``.
 
-A lane whose map has no passing point has no eye. Each row costs 8 map reads
-and about 8 cycles to drain, so the worst case, every point passing, is 36
-groups x 528 row pairs x about 16 cycles, about 304,000 cycles. A typical eye
-stops each ``v1`` loop after a few rows beyond its top edge. A full training
-of one direction therefore takes the sweep (557,000 cycles at full range and
-one pass) plus at most 304,000 cycles of centering.
+A lane whose map has no passing point has no eye. The engine reads rows back
+to back, one map word a cycle, without waiting for the zero test of the row
+before; rows read after the accumulators have become zero give area 0 and
+change nothing. Each row therefore costs 8 cycles, and the worst case, every
+point passing, is 36 groups x 528 row pairs x 8 cycles, about 152,000
+cycles. A typical eye stops each ``v1`` loop a row or two after its top
+edge. A full training of one direction therefore takes the sweep (557,000
+cycles at full range and one pass) plus at most 152,000 cycles of
+centering.
 
 The center is the rectangle's midpoint rounded down: delay
 ``(d1 + d2) / 2`` and Vref ``(v1 + v2) / 2``.
