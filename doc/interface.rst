@@ -23,9 +23,15 @@ the same valid/ready rules:
 * The block's ready output (``mgmt_req_ready``) may be high without valid,
   and may fall without a transfer.
 * While ``rst_n`` or ``mgmt_rst_n`` is asserted, and until both domains have
-  seen the release, ``mgmt_req_ready`` and ``mgmt_rsp_valid`` are low. While
-  ``rst_n`` is asserted ``cmd_valid`` and ``phy_reg_valid`` are low. So no port
-  accepts or offers a transfer while the logic behind it is in reset.
+  seen the release, ``mgmt_req_ready`` is low and no new response word is
+  offered. A response word already on offer when ``rst_n`` alone is asserted
+  stays on offer until accepted; ``mgmt_rst_n`` withdraws it. While ``rst_n``
+  is asserted ``cmd_valid`` and ``phy_reg_valid`` are low. So no port accepts
+  or offers a transfer while the logic behind it is in reset.
+* Each port reacts to its own domain's reset within 3 cycles of its clock
+  (the reset synchronizer). ``mgmt_req_ready`` reacts to ``rst_n`` only once
+  the indication has crossed to ``mgmt_clk``, up to about 4 ``mgmt_clk``
+  cycles; a request accepted in that time is answered with trailer RESET.
 
 ``cmd`` (burst requests)
 ------------------------
@@ -117,7 +123,7 @@ Resets
    * - first access after either reset
      - carried out normally, as soon as ``mgmt_req_ready`` rises
 
-Each reset must be held low for at least 40 ns with both clocks running
+Each reset must be held low for at least 100 ns with both clocks running
 (specification, section Resets). A shorter pulse may be missed or act on one
 domain only.
 
