@@ -995,13 +995,15 @@ Floorplan
 Partition
 ---------
 
-The partition outline is about 210 x 105 um, long edge on the PHY. It comes
-from the cell area at 53% utilization:
+The partition outline is 210 x 105 um, long edge on the PHY. It comes from
+the cell area at 53% utilization and the pin slots:
 
-* Planned: 22,000 cells at about 0.25 um2 each is 5,500 um2 of cells; the 9
+* The synthesis at ``NUM_SOURCES = 3`` gives 3,860 um2 of cells. Scan flops,
+  the clock tree and repair add about a quarter, so about 4,800 um2; the 9
   SRAMs are 9 x 16.72 x 42 = 6,320 um2. At 53% the core is
-  (5,500 + 6,320) / 0.53 = 22,300 um2, which is 212 x 105 um for a 2:1
-  outline. The figure is revised from each synthesis, see runs/.
+  (4,800 + 6,320) / 0.53 = 21,000 um2. The pin slots fix the width at 210
+  um, and the bands (40 + 20 + 42 um) the height at 105 um, which gives a
+  core of about 208 x 102 um, 21,260 um2, and 52% utilization.
 * Pin slots: 1,152 PHY pins on the bottom edge, lane 0 at the left, each
   lane's 16 pins (8 read, 8 write) together in a slot of 210 / 72 = 2.92 um.
   Read bits go on M3 and write bits on M5; a slot holds 20 M3 tracks (pitch
@@ -1060,9 +1062,12 @@ with 4 mW.
 Size
 ====
 
-``NUM_SOURCES`` is 9 in the first synthesis, one source per byte group, and
-is then set within 3 to 18 to bring a channel nearest 22,000 cells. The
-figures of each synthesis are in runs/.
+``NUM_SOURCES`` is 3. The first synthesis ran at 9, one source per byte
+group, and gave 36,938 cells a partition; at 3 the partition has 26,801
+cells, the nearest to the planned 22,000 within the allowed 3 to 18 (runs/,
+synthesis of trn_channel and NUM_SOURCES). The planned size is corrected
+accordingly: about 27,000 cells a partition and 17,500 for the top's own
+logic, about 125,000 cells and 38 SRAMs in all.
 
 Scan
 ====

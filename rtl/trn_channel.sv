@@ -1,6 +1,6 @@
 // Channel partition: pattern sources, compare lanes, pass maps and channel registers of one HBM4 channel.
 module trn_channel #(
-  parameter int NUM_SOURCES = 9
+  parameter int NUM_SOURCES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
