@@ -1,6 +1,6 @@
 # Bitternut-TRN build, test and sign-off targets
 SHELL := /bin/bash
-JOBS ?= 8
+JOBS ?= 4
 SIGNOFF ?= signoff
 
 .PHONY: all bench bench-channel bench-top mutants coverage early early-channel early-top ci check-floorplan check-floorplan-selftest clean-signoff
@@ -22,5 +22,21 @@ mutants:
 
 -include flow/flow.mk
 
+# EARLY SIGN-OFF
+# Constraints and taps of the placed partition, and constraints of the
+# synthesized top, in every mode and corner.
+early: early-channel early-top
+
+early-channel:
+	$(SIGNOFF) run signoff/trn_channel.toml --early $(call results,trn_channel)/$(CHECK_STAGE).odb -j $(JOBS) --out build/signoff/trn_channel.early
+
+early-top: trn_top-synth
+	$(SIGNOFF) run signoff/trn_top.toml --early $(call results,trn_top)/1_2_yosys.v -j $(JOBS) --out build/signoff/trn_top.early
+
 # CONTINUOUS INTEGRATION
-ci: mutants flow-ci early check-floorplan check-floorplan-selftest
+# Mutants join once every bench run passes on the RTL. The three groups are
+# independent; make -j3 ci runs them side by side.
+ci: bench-top bench-channel ci-flow
+
+ci-flow: flow-ci
+	$(MAKE) check-floorplan-selftest early

@@ -1,0 +1,7 @@
+# The front band's density limit served global placement only
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Supplies of the port and repair buffers that placement added
+global_connect

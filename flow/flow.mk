@@ -1,0 +1,135 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+FLOW_LEVELS = trn_channel trn_top
+FLOW_VARIANT ?= base
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+# The platform's list without its bans on the SDFH scan flops, which
+# synthesis maps every flop to, and on the ICG cells of the RTL's clock
+# gates. DFFHQx4, which has no scan twin, is added. The list must be given
+# on make's command line, where the platform can't overwrite it.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4*
+
+# The variant ci places without timing-driven repair, which takes three
+# quarters of the placement's time and changes none of what the CI checks
+# look at. CI runs make with FLOW_VARIANT=ci VIEW_SOURCE=3_3_place_gp.
+CHANNEL_VIEWS = $(CURDIR)/build/trn_channel/views/$(FLOW_VARIANT)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+orfs_args = DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
+  FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+  CHANNEL_VIEWS=$(CHANNEL_VIEWS) $(if $(filter ci,$(FLOW_VARIANT)),GPL_TIMING_DRIVEN=0)
+results = build/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
+logs = build/$(1)/logs/asap7/$(1)/$(FLOW_VARIANT)
+reports = build/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
+
+# STAGES
+# Each stage writes its database, and make restarts from the first stage
+# whose inputs changed. level-orfs-TARGET reaches any target of the flow,
+# for example trn_channel-orfs-clean_place.
+define level_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place
+$(1)-synth:
+	$$(ORFS) $$(call orfs_args,$(1)) synth
+	@grep -E "cells$$$$|Chip area" $$(call reports,$(1))/synth_stat.txt
+
+$(1)-floorplan:
+	$$(ORFS) $$(call orfs_args,$(1)) floorplan
+
+$(1)-gp:
+	$$(ORFS) $$(call orfs_args,$(1)) $$(CURDIR)/$$(call results,$(1))/3_3_place_gp.odb
+
+$(1)-place:
+	$$(ORFS) $$(call orfs_args,$(1)) place
+
+$(1)-orfs-%:
+	$$(ORFS) $$(call orfs_args,$(1)) $$*
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
+
+# PARTITION VIEWS
+# Abstract LEF and one Liberty model a corner, from the placed partition
+VIEW_SOURCE ?= 3_place
+
+.PHONY: trn_channel-views
+trn_channel-views:
+	$(ORFS) $(call orfs_args,trn_channel) $(CURDIR)/$(call results,trn_channel)/$(VIEW_SOURCE).odb
+	$(MAKE) -f flow/flow.mk $(CHANNEL_VIEWS)/trn_channel.lef
+
+$(CHANNEL_VIEWS)/trn_channel.lef: $(call results,trn_channel)/$(VIEW_SOURCE).odb flow/trn_channel/views.tcl
+	for corner in slow fast; do \
+	  $(ORFS) $(call orfs_args,trn_channel) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) \
+	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) RUN_SCRIPT=flow/trn_channel/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run; \
+	done
+	test -s $(CHANNEL_VIEWS)/trn_channel_slow.lib
+	test -s $(CHANNEL_VIEWS)/trn_channel_fast.lib
+	test -s $@
+
+trn_top-synth trn_top-floorplan trn_top-gp trn_top-place: trn_channel-views
+
+# PICTURES
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+.PHONY: pictures
+pictures: build/flow/trn_channel_placed.png build/flow/trn_top_placed.png
+
+build/flow/%_placed.png: FORCE
+	mkdir -p build/flow
+	ODB_FILE=$(call results,$*)/3_place.odb DEF_FILE=build/flow/$*_placed.def \
+	  openroad -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl
+	PICTURE_DEF=build/flow/$*_placed.def PICTURE_PNG=$@ \
+	  PICTURE_LEFS="$(PICTURE_LEFS) $(wildcard $(CHANNEL_VIEWS)/trn_channel.lef)" \
+	  klayout -zz -r flow/common/picture.py
+
+.PHONY: FORCE
+FORCE:
+
+# CHECKS
+# The flow through global placement, held to its constraints, macros and
+# supplies, then the placed partition held to the floorplan and scan plan
+CHECK_STAGE ?= 3_3_place_gp
+
+.PHONY: flow-ci check-flow check-floorplan
+flow-ci: trn_channel-gp
+	$(MAKE) -f flow/flow.mk check-flow check-floorplan
+
+check-flow:
+	rm -f $(call logs,trn_channel)/check_flow.log
+	$(ORFS) $(call orfs_args,trn_channel) CHECK_STAGE=$(CHECK_STAGE) \
+	  RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow run
+	grep -q "^check_flow: pass" $(call logs,trn_channel)/check_flow.log
+
+check-floorplan:
+	CHECK_ODB=$(call results,trn_channel)/$(CHECK_STAGE).odb CHECK_CONFIG=flow/trn_channel/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
+# CHECK SELF-TESTS
+# Each check must fail on a copy of the placed partition, or of its
+# settings, that breaks one rule.
+SELFTEST = build/flow/selftest
+
+.PHONY: check-floorplan-selftest check-flow-selftest
+check-floorplan-selftest:
+	mkdir -p $(SELFTEST)
+	SOURCE_ODB=$(call results,trn_channel)/$(CHECK_STAGE).odb TARGET_ODB=$(SELFTEST)/flipped_sram.odb \
+	  openroad -exit -no_init tests/cases/flip_sram.tcl
+	! CHECK_ODB=$(SELFTEST)/flipped_sram.odb CHECK_CONFIG=flow/trn_channel/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/flipped_sram.log
+	grep "^FAIL: SRAM 1" $(SELFTEST)/flipped_sram.log
+	sed 's/^export MAX_ROUTING_LAYER = M6/export MAX_ROUTING_LAYER = M7/' flow/trn_channel/config.mk \
+	  > $(SELFTEST)/config_m7.mk
+	! CHECK_ODB=$(call results,trn_channel)/$(CHECK_STAGE).odb CHECK_CONFIG=$(SELFTEST)/config_m7.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl > $(SELFTEST)/config_m7.log
+	grep "^FAIL: MAX_ROUTING_LAYER is M7" $(SELFTEST)/config_m7.log
+
+check-flow-selftest:
+	SOURCE_ODB=$(call results,trn_channel)/$(CHECK_STAGE).odb \
+	  TARGET_ODB=$(call results,trn_channel)/selftest_overlap.odb \
+	  openroad -exit -no_init tests/cases/overlap_srams.tcl
+	rm -f $(call logs,trn_channel)/check_flow_selftest.log
+	! $(ORFS) $(call orfs_args,trn_channel) CHECK_STAGE=selftest_overlap \
+	  RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_selftest run
+	grep "^FAIL: macros .* overlap" $(call logs,trn_channel)/check_flow_selftest.log
+	! grep -q "^check_flow: pass" $(call logs,trn_channel)/check_flow_selftest.log

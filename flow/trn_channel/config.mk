@@ -1,0 +1,52 @@
+export DESIGN_NAME = trn_channel
+export DESIGN_NICKNAME = trn_channel
+export PLATFORM = asap7
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(*json.load(open("designs/trn_channel.json"))["files"])')
+export SDC_FILE = constraints/trn_channel/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# CORNERS
+# The SRAM has a typical view only, which stands in at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export DFF_MAP_FILE = flow/common/scan_flops.v
+
+# FLOORPLAN
+# The pin slots set the width at 210 um and the three bands (40 + 20 + 42
+# um) the depth at 105 um. At NUM_SOURCES = 3 the placed cells and the nine
+# SRAMs fill about 52% of the core.
+export DIE_AREA = 0 0 210 105
+export CORE_AREA = 1.08 1.35 208.92 103.68
+export FOOTPRINT_TCL = flow/trn_channel/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_connect.tcl
+export PDN_TCL = flow/trn_channel/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = flow/trn_channel/front_band.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
+export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.62
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export OR_SEED = 1

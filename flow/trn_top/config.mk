@@ -1,0 +1,53 @@
+export DESIGN_NAME = trn_top
+export DESIGN_NICKNAME = trn_top
+export PLATFORM = asap7
+
+# SOURCES
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(shell python3 flow/trn_top/sources.py)
+export SDC_FILE = constraints/trn_top/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The partition is a hardened block, seen through the views of its placed
+# database, one Liberty file for each corner.
+CHANNEL_VIEWS ?= $(CURDIR)/build/trn_channel/views/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHANNEL_VIEWS)/trn_channel.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_slow.lib
+
+# CORNERS
+# The SRAM has a typical view only, which stands in at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_fast.lib
+
+# SYNTHESIS
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export DFF_MAP_FILE = flow/common/scan_flops.v
+
+# FLOORPLAN
+# Four partitions of 210 um, 10 um apart, and 15 um at each side make the
+# 900 um edge on the PHY.
+export DIE_AREA = 0 0 900 225
+export CORE_AREA = 1.08 1.35 898.92 223.56
+export FOOTPRINT_TCL = flow/trn_top/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_connect.tcl
+export PDN_TCL = flow/trn_top/pdn.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
+export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export OR_SEED = 1

@@ -1,0 +1,40 @@
+include = "signoff/trn_channel.limits.toml"
+design = "designs/trn_channel.json"
+
+[files]
+synth = "build/trn_channel/results/asap7/trn_channel/base/1_synth.v"
+odb = "build/trn_channel/results/asap7/trn_channel/base/6_final.odb"
+gds = "build/trn_channel/results/asap7/trn_channel/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trn_channel/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trn_channel/shift.sdc"]
+
+# PHY data budgets equal to the top's; the PHY sits at the partition's bottom edge
+[[timing.port]]
+name = ["phy_rdata*"]
+modes = ["func"]
+input_ns = [0.060, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["phy_wdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; scan_en is low in functional mode"

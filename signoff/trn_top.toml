@@ -1,0 +1,87 @@
+include = "signoff/trn_top.limits.toml"
+design = "designs/trn_top.json"
+
+[files]
+synth = "build/trn_top/results/asap7/trn_top/base/1_synth.v"
+odb = "build/trn_top/results/asap7/trn_top/base/6_final.odb"
+gds = "build/trn_top/results/asap7/trn_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/trn_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trn_top/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+# Scan ports: registered next to the pins, a third of the shift period outside
+[[timing.port]]
+name = ["scan_in*"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.3]
+
+# Shift mode keeps the functional budgets of every port, at the 10 ns clocks
+[[timing.port]]
+name = ["phy_rdata*"]
+modes = ["shift"]
+input_ns = [0.060, 0.650]
+
+[[timing.port]]
+name = ["phy_wdata*"]
+modes = ["shift"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = ["phy_reg_*", "cmd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["mgmt_req_*", "mgmt_rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Reset pins in shift mode act through the synchronizer bypass
+[[timing.port]]
+name = ["rst_n", "mgmt_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.0]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; scan_en and test_mode are low in functional mode"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "mgmt_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in its own domain by two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mgmt_rst_n", "rst_n"]
+reason = "asynchronous reset pins into trn_reset_sync"
+
+# The channel partition, hardened at its own level
+[[macro]]
+name = "trn_channel"

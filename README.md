@@ -1,0 +1,71 @@
+# Bitternut-TRN
+
+Bitternut-TRN is an HBM4 per-bit deskew and 2-D eye training engine in ASAP7
+at 1.0 GHz. For each of the 72 lanes of four channels it sweeps 64 delay steps
+by 32 Vref steps, judges every point by comparing a burst of PRBS data, keeps
+the pass maps in SRAM, and finds the largest passing rectangle of each lane
+and its center. The block has two levels: four copies of the hardened channel
+partition `trn_channel` (9 SRAMs each) under the top level `trn_top` (2 result
+SRAMs, management, sequencer, centering).
+
+![trn_channel placed](runs/trn_channel_placed.png)
+
+The design is **not signed off**. This revision holds the specification, the
+full RTL at `NUM_SOURCES = 3`, the reference model and testbench, the
+constraints by mode, and both levels placed on the designed floorplan. Routing,
+GDS and the whole sign-off run are the next step.
+
+## Targets and results
+
+Figures come from the runs named in the last column; `runs/runs.rst` has the
+table of runs and a record of each. All figures are from commit history of
+this branch as landed, with the flow settings committed here.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS (placed, WNS) | 1.0 GHz, WNS >= -50 ps | see runs/runs.rst | trn_channel and trn_top placement |
+| Partition cells | planned 22,000 (corrected to 27,000) | 26,801 at NUM_SOURCES 3 | runs/synth_num_sources.rst |
+| Top own cells | planned 15,000 (corrected to 17,500) | 17,506 | runs/synth_num_sources.rst |
+| Point cost (`FIGURE point_cycles`) | 272 cycles | open: bench | bench `test=workload` |
+| Partition utilization | 53% | see runs/runs.rst | trn_channel placement |
+| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | not yet judged (needs routing) | |
+| IR drop | 1% partition, 2% top | not yet judged (needs routing) | |
+| Hold buffers, SLVT share, clock slew | < 10% area, <= 32% cells, 80 ps | not yet judged (needs the clock tree) | |
+
+What is open stands in `signoff/pending` with its figure.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model (PRBS, PHY and DRAM with per-lane eyes, pass maps, centering, records, packets) |
+| `tb/` | top-level testbench `trn_top_tb` and the SRAM simulation models |
+| `tests/cases/` | eye definitions and the check self-test inputs |
+| `constraints/` | SDC per level and mode (`func`, `shift`, and the flow's view) |
+| `flow/` | ORFS configuration and Tcl hooks per level |
+| `scripts/` | the project's own checks of the flow and floorplan |
+| `signoff/` | sign-off configurations and the locked limits |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | specification, interface, review table |
+| `runs/` | table of runs, run records, layout pictures |
+
+## Tools
+
+The project needs the machine's installed tools and nothing else:
+`signoff` (the project's sign-off command; only SIGNOFF PASS is signed off),
+OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and
+OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: bench of both levels through sign-off, the partition flow through global placement with its checks, the early sign-off of the placed partition and the synthesized top |
+| `make bench` | `signoff run --only lock,design,bench` on both levels |
+| `make mutants` | the same with mutants |
+| `make trn_channel-place`, `make trn_top-place` | flow of a level through placement, into `build/LEVEL/` |
+| `make early` | `signoff run --early` on the placed partition and the synthesized top |
+
+`build/` is a scratch folder (a link to a cache folder on the development
+machines); everything in it is rebuilt by `make`.
