@@ -156,14 +156,8 @@ package trn_ref_phy;
 
   // EYE DEFINITIONS
   function void clear_eyes(int bank);
-    for (int direction = 0; direction < 2; direction++) begin
-      for (int i = 0; i < ALL_LANES; i++) begin
-        for (int vref = 0; vref < VREFS; vref++) begin
-          for (int delay = 0; delay < DELAYS; delay++) begin
-            eye[bank][direction][i][vref][delay] = 8'd255;
-          end
-        end
-      end
+    for (int point = 0; point < 2 * ALL_LANES * VREFS * DELAYS; point++) begin
+      eye[bank][point / (ALL_LANES * VREFS * DELAYS)][(point / (VREFS * DELAYS)) % ALL_LANES][(point / DELAYS) % VREFS][point % DELAYS] = 8'd255;
     end
   endfunction
 

@@ -59,3 +59,39 @@ remaining worst paths were the outputs ``cmd_data`` (-139 ps: the register
 sits in the middle band, 450 um of buffered wire from its pin) and a
 ``test_mode`` path to ``mgmt_req_ready`` timed within one clk edge, which
 the flow's SDC now cuts since ``test_mode`` is static in every mode.
+
+The placement was run again with both SDC fixes and the flow's SDC cutting
+the static ``scan_en`` and ``test_mode`` pins, which are held by case
+analysis in every sign-off mode. From ``3_detailed_place.rpt``:
+
+::
+
+    detailed place report_tns      tns max 0.00
+    detailed place report_wns      wns max 0.00
+    detailed place report_worst_slack   worst slack max 18.81
+    Startpoint: u_centering.result_data[18]$_DFFE_PP_
+    Endpoint: u_results.u_set_a.u_macro       -8.96   slack (VIOLATED)   (hold, min)
+    Design area 94837 um^2 48% utilization.
+
+Setup is met at SS with ideal clocks. The worst hold path, centering into a
+result SRAM's 50 ps hold with ideal clocks, is left to hold repair after the
+clock tree. The max-slew slack before the tree is -2,097 ps, on the
+unbuffered high-fanout nets (resets, scan enable) that repair and the tree
+rebuild. Global placement reported that routability-driven placement could
+not reach its congestion target (GPL-0089, overflow 0.56 at the end); the
+congestion map and a global route are the first step of the next run.
+
+Before / after at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ps)
+     - TNS (ps)
+   * - first placement
+     - -1,370
+     - -777,307
+   * - crossing bound and flow SDC fixed
+     - 0 (worst slack +18.8)
+     - 0

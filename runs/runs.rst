@@ -88,3 +88,14 @@ without fill or taps, SRAMs aside.
      - n/a
      - 17,506 at synthesis
      - placement.rst
+   * - placement with the crossing and test_mode fixes
+     - trn_top
+     - detailed placement
+     - +18.8 (worst slack)
+     - 0
+     - -9 ps at an SRAM pin, ideal clocks
+     - not run
+     - not run
+     - 94,837 with SRAMs and partitions, 48%
+     - 17,506 at synthesis
+     - placement.rst

@@ -10,6 +10,11 @@ gds = "build/trn_channel/results/asap7/trn_channel/base/6_final.gds"
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The result SRAM of the top, which the bench around the partition holds
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trn_channel/func.sdc"]
@@ -18,20 +23,25 @@ sdc = ["constraints/trn_channel/func.sdc"]
 name = "shift"
 sdc = ["constraints/trn_channel/shift.sdc"]
 
-# PHY data budgets equal to the top's; the PHY sits at the partition's bottom edge
 [[timing.port]]
-name = ["phy_rdata*"]
-modes = ["func"]
-input_ns = [0.060, 0.650]
+name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
 
+# PHY data budgets equal to the top's; the PHY sits at the partition's bottom edge
+[[timing.port]]
+name = ["phy_rdata*"]
+input_ns = [0.060, 0.650]
+
 [[timing.port]]
 name = ["phy_wdata*"]
-modes = ["func"]
 output_ns = [0.0, 0.650]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 3
+
+# Ports toward the top, registered on both sides of the boundary, half a cycle outside
+[[timing.port]]
+name = ["cfg_*", "pt_*", "map_*", "rst_n", "scan_*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -59,11 +59,11 @@ modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Reset pins in shift mode act through the synchronizer bypass
+# Reset pins in shift mode act through the synchronizer bypass, as tester inputs
 [[timing.port]]
 name = ["rst_n", "mgmt_rst_n"]
 modes = ["shift"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.3]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -390,6 +390,10 @@ module trn_top_tb;
     endtask
 
     // TESTS
+    function void load_eyes(string path, int bank);
+      trn_ref_phy::load_eyes(path, bank);
+    endfunction
+
     task select_bank(int bank);
       trn_ref_phy::eye_bank = bank;
       trn_ref_phy::bank_switch_point = -1;
@@ -407,7 +411,7 @@ module trn_top_tb;
 
     // Sustained read sweep of 256-beat bursts on all four channels
     task test_workload();
-      trn_ref_phy::load_eyes("tests/cases/workload.txt", 0);
+      load_eyes("tests/cases/workload.txt", 0);
       configure(28, 31, 14, 15, 1, 255, 16, 32);
       train(0);
       $display("FIGURE point_cycles %0d", trn_ref_phy::longest_interval);
@@ -424,7 +428,7 @@ module trn_top_tb;
     endtask
 
     task test_read_training();
-      trn_ref_phy::load_eyes("tests/cases/read_training.txt", 0);
+      load_eyes("tests/cases/read_training.txt", 0);
       configure(20, 35, 8, 10, 1, 7, 8, 18);
       train(0);
       check_records(0, 0);
@@ -439,7 +443,7 @@ module trn_top_tb;
     endtask
 
     task test_write_training();
-      trn_ref_phy::load_eyes("tests/cases/write_training.txt", 0);
+      load_eyes("tests/cases/write_training.txt", 0);
       configure(20, 35, 8, 10, 1, 7, 31, 18);
       train(1);
       check_records(1, 0);
@@ -455,8 +459,8 @@ module trn_top_tb;
 
     // Partial words, several passes, a one-point sweep and partial Vref ranges
     task test_ranges();
-      trn_ref_phy::load_eyes("tests/cases/ranges.txt", 0);
-      trn_ref_phy::load_eyes("tests/cases/ranges_late.txt", 1);
+      load_eyes("tests/cases/ranges.txt", 0);
+      load_eyes("tests/cases/ranges_late.txt", 1);
       configure(28, 35, 3, 4, 1, 7, 8, 18);
       train(0);
       check_trained_maps(4'b0001, 1);
@@ -547,7 +551,7 @@ module trn_top_tb;
       trn_mgmt_response response;
       int seq;
       int seqs [$];
-      trn_ref_phy::load_eyes("tests/cases/read_training.txt", 0);
+      load_eyes("tests/cases/read_training.txt", 0);
       dirty_registers();
       configure(20, 27, 8, 9, 1, 7, 8, 18);
       train(0);
@@ -624,7 +628,7 @@ module trn_top_tb;
       int seq;
       int seqs [$];
       int old_passes;
-      trn_ref_phy::load_eyes("tests/cases/read_training.txt", 0);
+      load_eyes("tests/cases/read_training.txt", 0);
       dirty_registers();
       configure(20, 27, 8, 10, 1, 7, 8, 18);
       start_training(0);
@@ -729,7 +733,7 @@ module trn_top_tb;
 
     // Back-pressure on all streams, late settings words, and a slow PHY
     task test_backpressure();
-      trn_ref_phy::load_eyes("tests/cases/backpressure.txt", 0);
+      load_eyes("tests/cases/backpressure.txt", 0);
       configure(16, 23, 4, 5, 1, 7, 12, 18);
       trn_ref_phy::cmd_ready_percent = 60;
       trn_ref_phy::reg_ready_percent = 50;
@@ -849,7 +853,7 @@ module trn_top_tb;
       reject_command(32'h3);
       check_read(7, 2, 1);
       // a training with thresholds per channel; GAP 3 is used as 8
-      trn_ref_phy::load_eyes("tests/cases/errors.txt", 0);
+      load_eyes("tests/cases/errors.txt", 0);
       configure(24, 31, 10, 12, 1, 15, 3, 20);
       start_training(0);
       wait_points(6);
@@ -878,8 +882,8 @@ module trn_top_tb;
     // Read and write trainings, apply, rst_n, and three read trainings in a row
     task test_sequence();
       logic [31:0] value;
-      trn_ref_phy::load_eyes("tests/cases/sequence.txt", 0);
-      trn_ref_phy::load_eyes("tests/cases/sequence_next.txt", 1);
+      load_eyes("tests/cases/sequence.txt", 0);
+      load_eyes("tests/cases/sequence_next.txt", 1);
       configure(20, 27, 10, 11, 1, 7, 8, 18);
       train(0);
       train(1);
@@ -898,7 +902,7 @@ module trn_top_tb;
       train(0);
       select_bank(1);
       train(0);
-      trn_ref_phy::load_eyes("tests/cases/sequence_last.txt", 0);
+      load_eyes("tests/cases/sequence_last.txt", 0);
       select_bank(0);
       start_training(0);
       check_read(7, 'h1000, 144);
@@ -921,7 +925,7 @@ module trn_top_tb;
 
     // Alternating fail and pass points in a write sweep with LATENCY 40 and GAP 16
     task test_write_window();
-      trn_ref_phy::load_eyes("tests/cases/write_window.txt", 0);
+      load_eyes("tests/cases/write_window.txt", 0);
       configure(16, 31, 4, 5, 1, 7, 16, 40);
       train(1);
       check_trained_maps(4'hF, 0);
@@ -936,7 +940,7 @@ module trn_top_tb;
 
     // The DRAM holds only what was written; every read training loads it again
     task test_read_pattern();
-      trn_ref_phy::load_eyes("tests/cases/read_pattern.txt", 0);
+      load_eyes("tests/cases/read_pattern.txt", 0);
       configure(24, 31, 6, 7, 1, 7, 8, 18);
       train(0);
       check_trained_maps(4'b0011, 0);

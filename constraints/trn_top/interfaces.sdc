@@ -31,9 +31,11 @@ set_output_delay {*}$mgmt_outside -min 0 $management_outputs
 
 # RESETS
 # In test mode the reset ports bypass their synchronizers and drive the
-# logic directly, as a tester input that changes with the clock edge.
-set_input_delay {*}$core_outside 0 [get_ports rst_n]
-set_input_delay {*}$mgmt_outside 0 [get_ports mgmt_rst_n]
+# logic directly, as a tester input with the scan ports' 300 ps outside.
+set_input_delay {*}$core_outside -max 300 [get_ports rst_n]
+set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+set_input_delay {*}$mgmt_outside -max 300 [get_ports mgmt_rst_n]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports mgmt_rst_n]
 
 # Otherwise each reset is asynchronous into the first stage of its own
 # synchronizer, bounded to one clk period and without a hold relation.

@@ -18,19 +18,26 @@ GDS and the whole sign-off run are the next step.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/runs.rst` has the
-table of runs and a record of each. All figures are from commit history of
-this branch as landed, with the flow settings committed here.
+table of runs and a record of each.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS (placed, WNS) | 1.0 GHz, WNS >= -50 ps | see runs/runs.rst | trn_channel and trn_top placement |
-| Partition cells | planned 22,000 (corrected to 27,000) | 26,801 at NUM_SOURCES 3 | runs/synth_num_sources.rst |
-| Top own cells | planned 15,000 (corrected to 17,500) | 17,506 | runs/synth_num_sources.rst |
-| Point cost (`FIGURE point_cycles`) | 272 cycles | open: bench | bench `test=workload` |
-| Partition utilization | 53% | see runs/runs.rst | trn_channel placement |
-| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | not yet judged (needs routing) | |
-| IR drop | 1% partition, 2% top | not yet judged (needs routing) | |
-| Hold buffers, SLVT share, clock slew | < 10% area, <= 32% cells, 80 ps | not yet judged (needs the clock tree) | |
+| Core clock at SS, placed partition | 1.0 GHz, WNS >= -50 ps | met, worst slack +205 ps (ideal clocks) | trn_channel placement, runs/placement.rst |
+| Core clock at SS, placed top | 1.0 GHz, WNS >= -50 ps | met, worst slack +18.8 ps (ideal clocks) | trn_top placement, runs/placement.rst |
+| Partition cells | planned 22,000, corrected to 27,000 | 26,801 at NUM_SOURCES 3 (36,938 at 9) | runs/synth_num_sources.rst |
+| Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
+| Partition utilization | 53% | 50.8% placed (51% reported by the placer) | CI flow, check_floorplan |
+| Point cost (`FIGURE point_cycles`) | 272 cycles | open: the bench does not pass yet | bench `test=workload` |
+| Bench, 12 runs | all pass | 0 of 12 pass (listed in signoff/pending) | `make bench` |
+| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | not judged yet (needs the clock tree and routing) | |
+| IR drop | 1% partition, 2% top | not judged yet (needs routing) | |
+| Hold buffers, SLVT share, clock slew | < 10% area, <= 32% cells, 80 ps | not judged yet (needs the clock tree) | |
+
+Figures are from the runs of the commit that added this table; placement
+figures are before the clock tree, so hold and slew are not yet meaningful.
+CI (`make ci`) takes about an hour and a half, most of it two bench builds
+of about 15 minutes each under sign-off and the partition flow, which is over
+the 20-minute aim.
 
 What is open stands in `signoff/pending` with its figure.
 
