@@ -1024,17 +1024,21 @@ the cell area at 53% utilization and the pin slots:
   8 faces the right edge. Each group spans 210 / 9 = 23.3 um, so a pair
   channel of 10 um leaves 1.6 um beside the outer edges.
 * Back edge: ``cfg_``, ``pt_``, ``map_``, ``scan_``, ``clk`` and ``rst_n``
-  near the middle, on M5. The SRAMs block M1 to M4 only, so these about 200
-  signals run over the SRAM row on M5 and M6 to the middle band.
+  on M3 and M5 in the channels of SRAM pairs (2,3) and (4,5) and the gap
+  between them. ``clk`` sits about 12 um left of the middle, because SRAM 4
+  covers the middle. The SRAMs block M1 to M4 only, so these about 200
+  signals can also run over the SRAM row on M5 and M6.
 
 Top
 ---
 
 The top outline is 900 x 225 um (4:1). The four partitions sit in a row 5 um
 above the bottom edge, channel 0 at the left, 10 um apart: 4 x 210 + 3 x 10
-= 870 um, with 15 um at each side. Their PHY pins sit on the top's bottom
-edge directly below, joined by short straight wires on the pins' layers. ``cmd_*`` and ``phy_reg_*`` leave on the bottom edge beside
-the partitions, ``clk`` and ``rst_n`` enter in the middle channel, and
+= 870 um, with 15 um at each side (the macro placer's 0.144 um grid makes
+the channels 9.888 um). Their PHY pins sit on the top's bottom
+edge directly below, joined by short straight wires on the pins' layers. ``cmd_*`` and ``phy_reg_*`` leave on the bottom edge in the middle channel
+together with ``clk`` and ``rst_n``, because from the outer margins their
+paths to the sequencer missed the 450 ps budgets by up to 90 ps in placement, and
 ``mgmt_*`` and ``scan_*`` enter on the top edge. The band above the
 partitions, 115 um deep, holds the management logic and FIFOs below the top
 edge pins, the registers and sequencer in the middle, and the centering
@@ -1072,7 +1076,9 @@ logic, about 125,000 cells and 38 SRAMs in all.
 Scan
 ====
 
-Full scan uses mux-D scan flops, swapped in after synthesis and stitched by
+Full scan uses mux-D scan flops (SDFHx1), mapped by synthesis with the scan
+enable and scan input tied low, connected to ``scan_en`` after the floorplan
+and stitched by
 placement, in separate chains for each clock domain, of at most about 1,000
 flops. No chain ends on the first stage of a synchronizer. The partition's
 chains leave on its back edge and reach their own top ports. In ``func``

@@ -60,7 +60,7 @@ package trn_ref_phy;
   bit sweep_done;
   int sweep_direction;
   int sweep_beats;
-  int sweep_gap;
+  int sweep_spacing;
   int sweep_latency;
   int sweep_points;
   bit load_pending;
@@ -260,7 +260,7 @@ package trn_ref_phy;
     sweep_done = 0;
     sweep_direction = direction;
     sweep_beats = model.train_beats;
-    sweep_gap = model.train_gap;
+    sweep_spacing = model.train_spacing;
     sweep_latency = model.train_latency;
     sweep_points = model.plan_points();
     load_pending = (direction == 0);
@@ -451,8 +451,10 @@ package trn_ref_phy;
     cmd_last_data = cmd_data;
   endfunction
 
+  // A point's request follows 2 cycles after its settings word's handshake and
+  // S cycles after the previous handshake, whichever is later
   function void check_request_time();
-    longint earliest;
+    longint expected;
     int p;
     if (!sweep_on) begin
       model.fail($sformatf("cycle %0d: burst request %h while no training runs", cycle, cmd_data));
@@ -461,37 +463,23 @@ package trn_ref_phy;
     if (load_pending) begin
       return;
     end
-    if (next_point == 0) begin
-      if (settings_cycle.size() == 0) begin
-        model.fail($sformatf("cycle %0d: first burst request before its settings word was accepted", cycle));
-        return;
-      end
-      earliest = settings_cycle[0] + 1;
-      if (sweep_direction == 0 && load_handshake + sweep_beats + sweep_gap > earliest) begin
-        earliest = load_handshake + sweep_beats + sweep_gap;
-      end
-      if (cycle < earliest || cycle > earliest + 8) begin
-        model.fail($sformatf("cycle %0d: first point requested, expected from cycle %0d", cycle, earliest));
-      end
+    if (next_point > 0 && !last_resolved) begin
+      model.fail($sformatf("cycle %0d: request before point %0d was judged", cycle, last_point));
       return;
     end
-    if (!last_resolved) begin
-      model.fail($sformatf("cycle %0d: request before point %0d was judged (bench needs LATENCY < B + G + 6)",
-                           cycle, last_point));
-      return;
-    end
-    if (last_void) begin
-      p = last_point;
+    if (next_point == 0 || last_void) begin
+      p = (next_point == 0) ? 0 : last_point;
       if (settings_cycle.size() <= p) begin
-        model.fail($sformatf("cycle %0d: repeat of void point %0d before its settings word was accepted", cycle, p));
+        model.fail($sformatf("cycle %0d: request of point %0d before its settings word was accepted", cycle, p));
         return;
       end
-      earliest = last_handshake + sweep_beats + sweep_gap;
-      if (settings_cycle[p] + 1 > earliest) begin
-        earliest = settings_cycle[p] + 1;
+      expected = settings_cycle[p] + 2;
+      if (last_handshake >= 0 && last_handshake + sweep_spacing > expected) begin
+        expected = last_handshake + sweep_spacing;
       end
-      if (cycle < earliest || cycle > earliest + 2) begin
-        model.fail($sformatf("cycle %0d: repeat of void point %0d, expected from cycle %0d", cycle, p, earliest));
+      if (cycle != expected) begin
+        model.fail($sformatf("cycle %0d: request of point %0d (%s), expected in cycle %0d", cycle, p,
+                             (next_point == 0) ? "first" : "repeat", expected));
       end
       return;
     end
@@ -499,9 +487,9 @@ package trn_ref_phy;
       model.fail($sformatf("cycle %0d: burst request after the last point", cycle));
       return;
     end
-    if (cycle != last_handshake + sweep_beats + sweep_gap) begin
+    if (cycle != last_handshake + sweep_spacing) begin
       model.fail($sformatf("cycle %0d: request of point %0d, expected in cycle %0d", cycle, next_point,
-                           last_handshake + sweep_beats + sweep_gap));
+                           last_handshake + sweep_spacing));
     end
   endfunction
 

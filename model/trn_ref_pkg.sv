@@ -182,6 +182,7 @@ package trn_ref_pkg;
     int train_beats;
     int train_gap;
     int train_latency;
+    int train_spacing;
     int plan_delay [$];
     int plan_vref [$];
     logic [ALL_LANES-1:0] point_pass [$];
@@ -248,7 +249,6 @@ package trn_ref_pkg;
           seed[channel][source] = (source < num_sources) ? 31'(source + 1) : '0;
         end
       end
-      map_known = 0;
     endfunction
 
     // TOP REGISTERS
@@ -275,19 +275,19 @@ package trn_ref_pkg;
       word = '0;
       case (address)
         0: word = ID_WORD;
-        2: word = status_word(0, 0, 0);
-        3: begin
+        1: word = status_word(0, 0, 0);
+        2: begin
           word[5:0] = 6'(delay_low);
           word[13:8] = 6'(delay_high);
         end
-        4: begin
+        3: begin
           word[4:0] = 5'(vref_low);
           word[12:8] = 5'(vref_high);
         end
-        5: word[3:0] = 4'(passes);
-        6: word[7:0] = 8'(burst);
-        7: word[4:0] = 5'(gap);
-        8: word[7:0] = 8'(latency);
+        4: word[3:0] = 4'(passes);
+        5: word[7:0] = 8'(burst);
+        6: word[4:0] = 5'(gap);
+        7: word[7:0] = 8'(latency);
         9: word[7:0] = 8'(errors);
         10: word[15:0] = 16'(points);
         11: word[15:0] = 16'(voids);
@@ -299,19 +299,19 @@ package trn_ref_pkg;
     // Register part of a top write; COMMAND goes through command()
     function void top_write(int address, logic [31:0] data);
       case (address)
-        2: if (data[3]) rejected = 0;
-        3: begin
+        1: if (data[3]) rejected = 0;
+        2: begin
           delay_low = int'(data[5:0]);
           delay_high = int'(data[13:8]);
         end
-        4: begin
+        3: begin
           vref_low = int'(data[4:0]);
           vref_high = int'(data[12:8]);
         end
-        5: passes = int'(data[3:0]);
-        6: burst = int'(data[7:0]);
-        7: gap = int'(data[4:0]);
-        8: latency = int'(data[7:0]);
+        4: passes = int'(data[3:0]);
+        5: burst = int'(data[7:0]);
+        6: gap = int'(data[4:0]);
+        7: latency = int'(data[7:0]);
         9: errors = 0;
         default: ;
       endcase
@@ -429,6 +429,7 @@ package trn_ref_pkg;
       train_beats = burst + 1;
       train_gap = gap_used();
       train_latency = latency;
+      train_spacing = (train_beats + train_gap > train_latency - 2) ? train_beats + train_gap : train_latency - 2;
       points = 0;
       voids = 0;
       plan_delay.delete();
@@ -696,7 +697,7 @@ package trn_ref_pkg;
     endfunction
 
     function bit volatile_word(int target, int address);
-      if (target == 7 && (address == 2 || address == 10 || address == 11)) begin
+      if (target == 7 && (address == 1 || address == 10 || address == 11)) begin
         return in_training || applying;
       end
       if (target < 4 && address >= 'h80 && address < 'h80 + LANES) begin
@@ -757,7 +758,7 @@ package trn_ref_pkg;
       if (status == ST_OK) begin
         foreach (data[i]) begin
           if (target == 7) begin
-            if (address + i != 1) begin
+            if (address + i != 8) begin
               model.top_write(address + i, data[i]);
             end
           end else begin

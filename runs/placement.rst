@@ -95,3 +95,14 @@ Before / after at the top:
    * - crossing bound and flow SDC fixed
      - 0 (worst slack +18.8)
      - 0
+
+Scan flops
+==========
+
+Swapping each flop for its scan twin by an odb script after the floorplan
+deleted the pins that the constraints name, and the flow then read the top's
+crossing bounds as a 1 ns bound on every path from ``clk``. Synthesis now maps
+every flop to ``SDFHx1_ASAP7_75t_L`` (``flow/common/scan_flops.v``), with the
+scan enable and input tied low, and the odb hook after the floorplan only
+connects the enables to ``scan_en`` and ties the scan inputs, leaving a place
+for stitching.

@@ -2,7 +2,7 @@ include = "signoff/trn_channel.limits.toml"
 design = "designs/trn_channel.json"
 
 [files]
-synth = "build/trn_channel/results/asap7/trn_channel/base/1_synth.v"
+synth = "build/trn_channel/results/asap7/trn_channel/base/1_2_yosys.v"
 odb = "build/trn_channel/results/asap7/trn_channel/base/6_final.odb"
 gds = "build/trn_channel/results/asap7/trn_channel/base/6_final.gds"
 
@@ -47,4 +47,4 @@ output_ns = [0.0, 0.5]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; scan_en is low in functional mode"
+reason = "scan flops are mapped in synthesis with their scan inputs tied low, and connected and stitched after the floorplan; scan_en is low in functional mode"

@@ -2,7 +2,7 @@ include = "signoff/trn_top.limits.toml"
 design = "designs/trn_top.json"
 
 [files]
-synth = "build/trn_top/results/asap7/trn_top/base/1_synth.v"
+synth = "build/trn_top/results/asap7/trn_top/base/1_2_yosys.v"
 odb = "build/trn_top/results/asap7/trn_top/base/6_final.odb"
 gds = "build/trn_top/results/asap7/trn_top/base/6_final.gds"
 
@@ -69,7 +69,7 @@ input_ns = [0.0, 0.3]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; scan_en and test_mode are low in functional mode"
+reason = "scan flops are mapped in synthesis with their scan inputs tied low, and connected and stitched after the floorplan; scan_en and test_mode are low in functional mode"
 
 [[crossing]]
 scheme = "reset"

@@ -215,19 +215,19 @@ module trn_top_tb;
       data.push_back(32'(burst));
       data.push_back(32'(gap));
       data.push_back(32'(latency));
-      write_words(7, 3, data);
+      write_words(7, 2, data);
     endtask
 
     // STATUS while the engine works: busy, and the model's role and valid bits
     task read_status(output logic [31:0] status);
-      read_one(7, 2, status);
+      read_one(7, 1, status);
     endtask
 
     // TRAINING AND APPLY
     task command_write(logic [31:0] value);
       logic [31:0] data [$];
       data.push_back(value);
-      write_words(7, 1, data);
+      write_words(7, 8, data);
     endtask
 
     task start_training(int direction);
@@ -384,7 +384,7 @@ module trn_top_tb;
     task pulse_reset(bit core, bit management);
       if (core) core_reset_start();
       if (management) mgmt_reset_start();
-      #40.0;
+      #100.0;
       if (core) core_reset_end();
       if (management) mgmt_reset_end();
     endtask
@@ -561,7 +561,7 @@ module trn_top_tb;
       start_training(0);
       wait_points(9);
       core_reset_start();
-      #40.0;
+      #100.0;
       seq = host.enqueue_read(7, 0, 16);
       core_reset_end();
       finish_packet(seq, response);
@@ -634,7 +634,7 @@ module trn_top_tb;
       start_training(0);
       wait_points(10);
       mgmt_reset_start();
-      #40.0;
+      #100.0;
       seq = host.enqueue_read(7, 3, 6);
       mgmt_reset_end();
       finish_packet(seq, response);
@@ -647,7 +647,7 @@ module trn_top_tb;
       for (int cut = 1; cut <= 2; cut++) begin
         old_passes = model.passes;
         data = '{32'd9, 32'd77, 32'd11};
-        build_packet(OPCODE_WRITE, 7, 5, data, words);
+        build_packet(OPCODE_WRITE, 7, 4, data, words);
         seq = host.enqueue(words, ST_OK, none, 0);
         host.requests[seq].cut_at = cut;
         while (!host.send_hold) begin
@@ -655,12 +655,12 @@ module trn_top_tb;
         end
         mgmt_clocks(4);
         mgmt_reset_start();
-        #40.0;
+        #100.0;
         host.send_hold = 0;
         seq = host.enqueue_read(7, 0, 1);
         mgmt_reset_end();
         finish_packet(seq, response);
-        read_one(7, 5, value);
+        read_one(7, 4, value);
         if (cut == 2 && value == 32'd9) begin
           model.passes = 9;
         end else if (value != 32'(old_passes)) begin
@@ -689,7 +689,7 @@ module trn_top_tb;
         data = '{$urandom};
         target = $urandom % 5;
         case ($urandom % 4)
-          0: void'(host.enqueue_write(7, 6 + $urandom % 3, data));
+          0: void'(host.enqueue_write(7, 5 + $urandom % 3, data));
           1: void'(host.enqueue_write(target, 'h70, data));
           2: void'(host.enqueue_read(7, 3, 6));
           default: void'(host.enqueue_read((target == 4) ? 0 : target, 'h70, 1));
@@ -701,9 +701,9 @@ module trn_top_tb;
     task restore_registers();
       logic [31:0] data [$];
       data = '{32'($urandom % 256), 32'($urandom % 32), 32'($urandom % 256)};
-      write_words(7, 6, data);
+      write_words(7, 5, data);
       write_one(4, 'h70, $urandom);
-      check_read(7, 6, 3);
+      check_read(7, 5, 3);
       check_read($urandom % 4, 'h70, 1);
     endtask
 
@@ -767,8 +767,8 @@ module trn_top_tb;
         model.fail($sformatf("bench: the model takes command %h", value));
       end
       command_write(value);
-      check_read(7, 2, 1);
-      write_one(7, 2, 32'h8);
+      check_read(7, 1, 1);
+      write_one(7, 1, 32'h8);
     endtask
 
     // Bad packets, ERRORS, thresholds, lanes without an eye, BUSY and rejected commands
@@ -851,7 +851,7 @@ module trn_top_tb;
       reject_command(32'h1);
       configure(24, 31, 10, 12, 1, 15, 8, 20);
       reject_command(32'h3);
-      check_read(7, 2, 1);
+      check_read(7, 1, 1);
       // a training with thresholds per channel; GAP 3 is used as 8
       load_eyes("tests/cases/errors.txt", 0);
       configure(24, 31, 10, 12, 1, 15, 3, 20);
@@ -868,9 +868,9 @@ module trn_top_tb;
       void'(model.command(32'h12, 1));
       command_write(32'h12);
       finish_training();
-      check_read(7, 2, 1);
-      write_one(7, 2, 32'h8);
-      check_read(7, 2, 1);
+      check_read(7, 1, 1);
+      write_one(7, 1, 32'h8);
+      check_read(7, 1, 1);
       check_records(0, 0);
       check_centers(0, 0, 2);
       check_trained_maps(4'b1010, 0);
@@ -908,19 +908,19 @@ module trn_top_tb;
       check_read(7, 'h1000, 144);
       check_read(7, 'h2000 + 144, 72);
       check_read(7, 'h1400, 144);
-      check_read(7, 2, 1);
+      check_read(7, 1, 1);
       wait_points(12);
       void'(model.command(32'h2, 1));
       command_write(32'h2);
       check_read(7, 'h1000 + 72, 72);
       finish_training();
-      write_one(7, 2, 32'h8);
+      write_one(7, 1, 32'h8);
       check_records(0, 0);
       check_records(0, 1);
       check_centers(0, 0, 3);
       check_read(7, 'h1000 + 288, 32);
       apply(0);
-      read_one(7, 2, value);
+      read_one(7, 1, value);
     endtask
 
     // Alternating fail and pass points in a write sweep with LATENCY 40 and GAP 16
@@ -961,6 +961,7 @@ module trn_top_tb;
 
     task run_test(string name);
       case (name)
+        "probe":          begin check_read(7, 0, 16); configure(20, 35, 8, 10, 1, 7, 8, 18); check_read(7, 0, 16); write_one(7, 3, 32'h3f00); check_read(7, 3, 1); write_one(7, 4, 32'h1f00); check_read(7, 0, 16); end
         "workload":       test_workload();
         "read_training":  test_read_training();
         "write_training": test_write_training();
@@ -1070,6 +1071,9 @@ module trn_top_tb;
   bit req_waiting;
   bit rsp_waiting;
   logic [31:0] rsp_last;
+  realtime rsp_offered;
+  realtime release_time;
+  bit release_pending;
 
   initial begin
     core_level = 0;
@@ -1080,6 +1084,9 @@ module trn_top_tb;
     req_waiting = 0;
     rsp_waiting = 0;
     rsp_last = '0;
+    rsp_offered = 0;
+    release_time = 0;
+    release_pending = 0;
   end
 
   // A reset asked for by the tests takes effect at the next falling edge of either clock
@@ -1088,12 +1095,19 @@ module trn_top_tb;
       tests.core_reset_fall = $realtime;
       tests.host.core_reset();
       trn_ref_phy::abort();
+      if (tests.host.in_training) begin
+        tests.model.map_known = 0;
+      end
       tests.host.in_training = 0;
       tests.model.reset_core();
     end
     if (mgmt_level && !tests.mgmt_request) begin
       tests.mgmt_reset_fall = $realtime;
       tests.host.management_reset();
+    end
+    if ((!core_level || !mgmt_level) && tests.core_request && tests.mgmt_request) begin
+      release_time = $realtime;
+      release_pending = 1;
     end
     core_level = tests.core_request;
     mgmt_level = tests.mgmt_request;
@@ -1109,17 +1123,12 @@ module trn_top_tb;
     phy_reg_ready <= trn_ref_phy::phy_reg_ready;
   end
 
-  // A request word while ready, a response word assembled and checked, and no transfer while in reset
+  // One falling edge of mgmt_clk: the reset rules of both ports, a request
+  // word while ready, and a response word assembled and checked
   always @(negedge mgmt_clk) begin
     apply_resets();
-    if (tests.checking && ((!core_level && $realtime - tests.core_reset_fall >= 30.0)
-                           || (!mgmt_level && $realtime - tests.mgmt_reset_fall >= 20.0))) begin
-      if (mgmt_req_ready) begin
-        tests.model.fail("mgmt_req_ready high during reset");
-      end
-      if (mgmt_rsp_valid) begin
-        tests.model.fail("mgmt_rsp_valid high during reset");
-      end
+    if (tests.checking) begin
+      check_mgmt_resets();
     end
     if (!mgmt_level || !tests.checking) begin
       req_valid = 1'b0;
@@ -1141,8 +1150,11 @@ module trn_top_tb;
       end else begin
         req_waiting = req_valid;
       end
-      if (core_level && rsp_waiting && (!mgmt_rsp_valid || mgmt_rsp_data != rsp_last)) begin
+      if (rsp_waiting && (!mgmt_rsp_valid || mgmt_rsp_data != rsp_last)) begin
         tests.model.fail($sformatf("response word %h withdrawn or changed before its transfer", rsp_last));
+      end
+      if (mgmt_rsp_valid && !rsp_waiting) begin
+        rsp_offered = $realtime;
       end
       rsp_ready = ($urandom % 100) < tests.rsp_ready_percent;
       if (mgmt_rsp_valid && rsp_ready) begin
@@ -1157,5 +1169,37 @@ module trn_top_tb;
     mgmt_req_data <= req_data;
     mgmt_rsp_ready <= rsp_ready;
   end
+
+  // Ports react within their synchronizer latency, rst_n reaches mgmt_req_ready
+  // within about 4 mgmt_clk cycles, a word on offer at rst_n stays on offer,
+  // and mgmt_req_ready rises within 10 mgmt_clk cycles of the release
+  function void check_mgmt_resets();
+    bit new_offer;
+    new_offer = mgmt_rsp_valid && !rsp_waiting;
+    if (!mgmt_level && $realtime - tests.mgmt_reset_fall >= 20.0) begin
+      if (mgmt_req_ready) begin
+        tests.model.fail("mgmt_req_ready high during mgmt_rst_n");
+      end
+      if (mgmt_rsp_valid) begin
+        tests.model.fail("mgmt_rsp_valid high during mgmt_rst_n");
+      end
+    end
+    if (!core_level && $realtime - tests.core_reset_fall >= 30.0) begin
+      if (mgmt_req_ready) begin
+        tests.model.fail("mgmt_req_ready high during rst_n");
+      end
+      if (mgmt_rsp_valid && (new_offer || rsp_offered >= tests.core_reset_fall + 30.0)) begin
+        tests.model.fail($sformatf("response word %h offered during rst_n", mgmt_rsp_data));
+      end
+    end
+    if (release_pending && core_level && mgmt_level) begin
+      if (!req_valid || mgmt_req_ready) begin
+        release_pending = 0;
+      end else if ($realtime - release_time > 55.0) begin
+        tests.model.fail("mgmt_req_ready still low 10 mgmt_clk cycles after the reset");
+        release_pending = 0;
+      end
+    end
+  endfunction
 
 endmodule

@@ -28,7 +28,7 @@ table of runs and a record of each.
 | Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
 | Partition utilization | 53% | 50.8% placed (51% reported by the placer) | CI flow, check_floorplan |
 | Point cost (`FIGURE point_cycles`) | 272 cycles | open: the bench does not pass yet | bench `test=workload` |
-| Bench, 12 runs | all pass | 0 of 12 pass (listed in signoff/pending) | `make bench` |
+| Bench, 12 runs | all pass, under 40 s together | 0 of 12 pass, 330 s together (listed in signoff/pending) | `make bench-top` |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | not judged yet (needs the clock tree and routing) | |
 | IR drop | 1% partition, 2% top | not judged yet (needs routing) | |
 | Hold buffers, SLVT share, clock slew | < 10% area, <= 32% cells, 80 ps | not judged yet (needs the clock tree) | |
