@@ -13,8 +13,9 @@ design.read(os.environ["PICTURE_DEF"], options)
 top = design.top_cell()
 
 # OUTLINES
-# Each instance but the taps becomes a filled box of its kind, and each pin a
-# mark on the die edge, in a fresh layout that draws at any size.
+# Each instance, taps and supply vias aside, becomes a filled box of its
+# kind, and each pin a mark on the die edge, in a fresh layout that draws at
+# any size.
 picture = pya.Layout()
 picture.dbu = design.dbu
 canvas = picture.create_cell("picture")
@@ -23,7 +24,7 @@ canvas.shapes(kinds["die"]).insert(top.bbox())
 macros = os.environ.get("PICTURE_MACROS", "fakeram trn_channel").split()
 for instance in top.each_inst():
     name = instance.cell.name
-    if name.startswith("TAPCELL"):
+    if name.startswith("TAPCELL") or name.startswith("VIA"):
         continue
     kind = "macro" if any(name.startswith(prefix) for prefix in macros) else "cell"
     canvas.shapes(kinds[kind]).insert(instance.bbox())
