@@ -23,6 +23,9 @@ logs = build/$(1)/logs/asap7/$(1)/$(FLOW_VARIANT)
 reports = build/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
 
 # STAGES
+# The flow's Makefile has no rule for 2_1_floorplan.sdc, the floorplan
+# step's second output, so a target past the floorplan is reached only in a
+# second make, after the step itself.
 # Each stage writes its database, and make restarts from the first stage
 # whose inputs changed. level-orfs-TARGET reaches any target of the flow,
 # for example trn_channel-orfs-clean_place.
@@ -36,33 +39,41 @@ $(1)-floorplan:
 	$$(ORFS) $$(call orfs_args,$(1)) floorplan
 
 $(1)-gp:
+	$$(ORFS) $$(call orfs_args,$(1)) $$(CURDIR)/$$(call results,$(1))/2_1_floorplan.odb
 	$$(ORFS) $$(call orfs_args,$(1)) $$(CURDIR)/$$(call results,$(1))/3_3_place_gp.odb
 
 $(1)-place:
 	$$(ORFS) $$(call orfs_args,$(1)) place
 
 $(1)-orfs-%:
+	$$(ORFS) $$(call orfs_args,$(1)) $$(CURDIR)/$$(call results,$(1))/2_1_floorplan.odb
 	$$(ORFS) $$(call orfs_args,$(1)) $$*
+
+$(1)-stage-%:
+	$$(ORFS) $$(call orfs_args,$(1)) $$(CURDIR)/$$(call results,$(1))/2_1_floorplan.odb
+	$$(ORFS) $$(call orfs_args,$(1)) $$(CURDIR)/$$(call results,$(1))/$$*.odb
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 
 # PARTITION VIEWS
-# Abstract LEF and one Liberty model a corner, from the placed partition
-VIEW_SOURCE ?= 3_place
+# Abstract LEF and one Liberty model a corner, from the routed partition
+VIEW_SOURCE ?= 6_final
 
 .PHONY: trn_channel-views
 trn_channel-views:
-	$(ORFS) $(call orfs_args,trn_channel) $(CURDIR)/$(call results,trn_channel)/$(VIEW_SOURCE).odb
+	$(ORFS) $(call orfs_args,trn_channel) $(CURDIR)/$(call results,trn_channel)/2_1_floorplan.odb
+	$(ORFS) $(call orfs_args,trn_channel) $(if $(filter 6_final,$(VIEW_SOURCE)),finish,$(CURDIR)/$(call results,trn_channel)/$(VIEW_SOURCE).odb)
 	$(MAKE) -f flow/flow.mk $(CHANNEL_VIEWS)/trn_channel.lef
 
 $(CHANNEL_VIEWS)/trn_channel.lef: $(call results,trn_channel)/$(VIEW_SOURCE).odb flow/trn_channel/views.tcl
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  $(ORFS) $(call orfs_args,trn_channel) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) \
 	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) RUN_SCRIPT=flow/trn_channel/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run; \
 	done
 	test -s $(CHANNEL_VIEWS)/trn_channel_slow.lib
 	test -s $(CHANNEL_VIEWS)/trn_channel_fast.lib
+	test -s $(CHANNEL_VIEWS)/trn_channel_typical.lib
 	test -s $@
 
 trn_top-synth trn_top-floorplan trn_top-gp trn_top-place: trn_channel-views

@@ -41,10 +41,22 @@ export MACRO_ROWS_HALO_Y = 2
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
+export SCAN_CHAINS = clk 40 4 mgmt_clk 44 1
 export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+
+# CLOCK TREE
+# Timing repair runs after the tree, once the SDC is read again so that the
+# port budgets count from the built tree.
+export PRE_CTS_TCL = flow/common/pre_cts.tcl
+export POST_CTS_TCL = flow/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TRN_SDC = constraints/trn_top/flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
