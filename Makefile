@@ -3,7 +3,7 @@ SHELL := /bin/bash
 JOBS ?= 4
 SIGNOFF ?= signoff
 
-.PHONY: all bench bench-channel bench-top mutants coverage early early-channel early-top ci check-floorplan check-floorplan-selftest clean-signoff
+.PHONY: all bench bench-channel bench-top mutants coverage coverage-top coverage-channel early early-channel early-top ci check-floorplan check-floorplan-selftest clean-signoff
 
 all: bench
 
@@ -15,6 +15,14 @@ bench-top:
 
 bench-channel:
 	$(SIGNOFF) run signoff/trn_channel.toml --only lock,design,bench -j $(JOBS) --out build/signoff/trn_channel.bench
+
+coverage: coverage-top coverage-channel
+
+coverage-top:
+	$(SIGNOFF) run signoff/trn_top.toml --only lock,design,coverage -j $(JOBS) --out build/signoff/trn_top.coverage
+
+coverage-channel:
+	$(SIGNOFF) run signoff/trn_channel.toml --only lock,design,coverage -j $(JOBS) --out build/signoff/trn_channel.coverage
 
 mutants:
 	$(SIGNOFF) run signoff/trn_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/trn_top.mutants
@@ -36,7 +44,7 @@ early-top: trn_top-synth
 # CONTINUOUS INTEGRATION
 # Mutants join once every bench run passes on the RTL. The three groups are
 # independent; make -j3 ci runs them side by side.
-ci: bench-top bench-channel ci-flow
+ci: bench-top bench-channel coverage-top coverage-channel ci-flow
 
 ci-flow: flow-ci
 	$(MAKE) check-floorplan-selftest early
