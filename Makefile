@@ -29,6 +29,8 @@ mutants:
 	$(SIGNOFF) run signoff/trn_channel.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/trn_channel.mutants
 
 -include flow/flow.mk
+-include scripts/checks.mk
+-include scripts/sims.mk
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed partition, and constraints of the
@@ -48,3 +50,32 @@ ci: bench-top bench-channel coverage-top coverage-channel ci-flow
 
 ci-flow: flow-ci
 	$(MAKE) check-floorplan-selftest early
+
+# SIGN-OFF
+# Both levels to GDS, the partition's views for the top, the sign-off
+# command on each level, then the project's own checks. Every step runs, and
+# the target fails if any of them fails.
+.PHONY: signoff implement signoff-runs project-checks
+
+implement:
+	$(MAKE) trn_channel-views
+	$(MAKE) trn_top-orfs-finish
+
+signoff-runs:
+	status=0; \
+	$(SIGNOFF) run signoff/trn_channel.toml -j $(JOBS) --out build/signoff/trn_channel || status=1; \
+	$(SIGNOFF) run signoff/trn_top.toml -j $(JOBS) --out build/signoff/trn_top || status=1; \
+	exit $$status
+
+project-checks:
+	status=0; \
+	for check in check-flat-timing check-layout check-clock-slew check-scan-shift check-xprop; do \
+	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff: implement
+	status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) project-checks || status=1; \
+	exit $$status

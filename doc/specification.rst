@@ -850,13 +850,15 @@ Ports
      - held by case analysis
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 45
+     - 46
      - clk, mgmt_clk
      - shift mode only
 
 Channel ``c`` uses ``phy_rdata[576c+575:576c]`` and the same bits of
 ``phy_wdata``. Scan chains 10c to 10c+9 are those of channel ``c``, chains 40
-to 43 are the top's ``clk`` chains and chain 44 its ``mgmt_clk`` chain. In
+to 44 are the top's ``clk`` chains and chain 45 its ``mgmt_clk`` chain. The
+top has 4,021 ``clk`` flops of its own, so it needs five chains to keep each
+under 1,000. In
 the RTL the scan outputs are tied low; the chains are stitched after
 placement.
 

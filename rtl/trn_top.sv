@@ -22,9 +22,9 @@ module trn_top (
   input  logic          test_mode,
   // Chains are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [44:0]   scan_in,
+  input  logic [45:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [44:0]   scan_out
+  output logic [45:0]   scan_out
 );
 
   // Centering request register, boundary output register, partition input
@@ -647,6 +647,6 @@ module trn_top (
   );
 
   // The top's own chains are stitched after placement
-  assign scan_out[44:40] = 5'b00000;
+  assign scan_out[45:40] = 6'b000000;
 
 endmodule

@@ -85,3 +85,6 @@ reason = "asynchronous reset pins into trn_reset_sync"
 # The channel partition, hardened at its own level
 [[macro]]
 name = "trn_channel"
+lef = "build/trn_channel/views/base/trn_channel.lef"
+gds = "build/trn_channel/results/asap7/trn_channel/base/6_final.gds"
+lib = { slow = "build/trn_channel/views/base/trn_channel_slow.lib", fast = "build/trn_channel/views/base/trn_channel_fast.lib", typical = "build/trn_channel/views/base/trn_channel_typical.lib" }

@@ -51,16 +51,16 @@ foreach {port synchronizer} {rst_n u_core_reset mgmt_rst_n u_mgmt_reset} {
 # within one cycle.
 set_input_delay {*}$core_outside 0 [get_ports {scan_en test_mode}]
 
-# Chains 0 to 43 shift on clk and chain 44 on mgmt_clk. The partitions' and
+# Chains 0 to 44 shift on clk and chain 45 on mgmt_clk. The partitions' and
 # the top's scan ports sit close to the top edge pins, so the chains get
 # 300 ps outside.
-set core_scan_inputs [get_ports {scan_in[*]} -filter "name != scan_in\[44\]"]
-set core_scan_outputs [get_ports {scan_out[*]} -filter "name != scan_out\[44\]"]
+set core_scan_inputs [get_ports {scan_in[*]} -filter "name != scan_in\[45\]"]
+set core_scan_outputs [get_ports {scan_out[*]} -filter "name != scan_out\[45\]"]
 set_input_delay {*}$core_outside -max 300 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
 set_output_delay {*}$core_outside -max 300 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$mgmt_outside -max 300 [get_ports {scan_in[44]}]
-set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[44]}]
-set_output_delay {*}$mgmt_outside -max 300 [get_ports {scan_out[44]}]
-set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[44]}]
+set_input_delay {*}$mgmt_outside -max 300 [get_ports {scan_in[45]}]
+set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[45]}]
+set_output_delay {*}$mgmt_outside -max 300 [get_ports {scan_out[45]}]
+set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[45]}]

@@ -41,7 +41,7 @@ export MACRO_ROWS_HALO_Y = 2
 
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
-export SCAN_CHAINS = clk 40 4 mgmt_clk 44 1
+export SCAN_CHAINS = clk 40 5 mgmt_clk 45 1
 export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
