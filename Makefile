@@ -3,7 +3,7 @@ SHELL := /bin/bash
 JOBS ?= 4
 SIGNOFF ?= signoff
 
-.PHONY: all bench bench-channel bench-top mutants coverage coverage-top coverage-channel early early-channel early-top ci check-floorplan check-floorplan-selftest clean-signoff
+.PHONY: all bench bench-channel bench-top mutants mutants-top mutants-channel coverage coverage-top coverage-channel early early-channel early-top ci check-floorplan check-floorplan-selftest clean-signoff
 
 all: bench
 
@@ -24,8 +24,12 @@ coverage-top:
 coverage-channel:
 	$(SIGNOFF) run signoff/trn_channel.toml --only lock,design,coverage -j $(JOBS) --out build/signoff/trn_channel.coverage
 
-mutants:
+mutants: mutants-top mutants-channel
+
+mutants-top:
 	$(SIGNOFF) run signoff/trn_top.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/trn_top.mutants
+
+mutants-channel:
 	$(SIGNOFF) run signoff/trn_channel.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/trn_channel.mutants
 
 -include flow/flow.mk
@@ -44,9 +48,9 @@ early-top: trn_top-synth
 	$(SIGNOFF) run signoff/trn_top.toml --early $(call results,trn_top)/1_2_yosys.v -j $(JOBS) --out build/signoff/trn_top.early
 
 # CONTINUOUS INTEGRATION
-# Mutants join once every bench run passes on the RTL. The three groups are
-# independent; make -j3 ci runs them side by side.
-ci: bench-top bench-channel coverage-top coverage-channel ci-flow
+# The mutant runs include the bench. The groups are independent; make -j3 ci
+# runs them side by side.
+ci: mutants-top mutants-channel coverage-top coverage-channel ci-flow
 
 ci-flow: flow-ci
 	$(MAKE) check-floorplan-selftest early

@@ -1,4 +1,3 @@
-// PHY and DRAM model with the sweep checks of the burst and settings streams.
 package trn_ref_phy;
   import trn_ref_pkg::*;
 
@@ -34,7 +33,6 @@ package trn_ref_phy;
 
   // DRAM LOCATION AND BURSTS
   beat_t dram [MAX_BEATS];
-  beat_t noise [16];
   bit slot_live [SLOTS];
   int slot_operation [SLOTS];
   int slot_beats [SLOTS];
@@ -89,8 +87,6 @@ package trn_ref_phy;
   logic [15:0] cmd_last_data;
   bit reg_was_waiting;
   logic [31:0] reg_last_data;
-  bit cmd_present_checked;
-  longint settings_log_cycle [$];
   logic [31:0] settings_log [$];
 
   function void init(trn_ref_model reference_model);
@@ -121,7 +117,6 @@ package trn_ref_phy;
     cmd_last_data = '0;
     reg_was_waiting = 0;
     reg_last_data = '0;
-    cmd_present_checked = 0;
     requests_seen = 0;
     longest_interval = 0;
     for (int s = 0; s < SLOTS; s++) begin
@@ -140,10 +135,7 @@ package trn_ref_phy;
     for (int k = 0; k < MAX_BEATS; k++) begin
       dram[k] = random_beat();
     end
-    for (int k = 0; k < 16; k++) begin
-      noise[k] = random_beat();
-    end
-    phy_rdata = noise[0];
+    phy_rdata = '0;
   endfunction
 
   function beat_t random_beat();
@@ -155,9 +147,16 @@ package trn_ref_phy;
   endfunction
 
   // EYE DEFINITIONS
+  // One flat loop, which Verilator keeps as a loop
   function void clear_eyes(int bank);
+    int direction;
+    int lane;
+    int vref;
     for (int point = 0; point < 2 * ALL_LANES * VREFS * DELAYS; point++) begin
-      eye[bank][point / (ALL_LANES * VREFS * DELAYS)][(point / (VREFS * DELAYS)) % ALL_LANES][(point / DELAYS) % VREFS][point % DELAYS] = 8'd255;
+      direction = point / (ALL_LANES * VREFS * DELAYS);
+      lane = (point / (VREFS * DELAYS)) % ALL_LANES;
+      vref = (point / DELAYS) % VREFS;
+      eye[bank][direction][lane][vref][point % DELAYS] = 8'd255;
     end
   endfunction
 
@@ -240,14 +239,24 @@ package trn_ref_phy;
     end
   endfunction
 
-  // Corruption of beat k of every lane; write flips bit k % 8, read bit (k + 4) % 8
+  // Corruption of beat k of every lane. A point with a count of corrupted
+  // beats flips one bit in each of them, bit k % 8 when writing and
+  // (k + 4) % 8 when reading. A point that corrupts every beat flips one to
+  // eight bits, varying with beat and lane, so the error counters see every
+  // increment.
   function beat_t corruption(int direction, int k);
     beat_t mask;
     int flip;
+    int width;
+    logic [15:0] bits;
     mask = '0;
     flip = (direction == 0) ? (k + 4) % 8 : k % 8;
     for (int i = 0; i < ALL_LANES; i++) begin
-      if (corrupt_now[direction][i] == 8'd255 || k < int'(corrupt_now[direction][i])) begin
+      if (corrupt_now[direction][i] == 8'd255) begin
+        width = (k + i) % 8 + 1;
+        bits = 16'((1 << width) - 1) << flip;
+        mask[8 * i +: 8] = bits[7:0] | bits[15:8];
+      end else if (k < int'(corrupt_now[direction][i])) begin
         mask[8 * i + flip] = 1'b1;
       end
     end
@@ -325,6 +334,10 @@ package trn_ref_phy;
     end else begin
       reset_cycles = 0;
     end
+    // outputs before the first reset mean nothing
+    if (!checking) begin
+      return;
+    end
     if (settings_pending) begin
       apply_settings(settings_word);
       settings_pending = 0;
@@ -351,14 +364,14 @@ package trn_ref_phy;
       end
     end
     if (active < 0) begin
-      if (checking && phy_wdata != '0) begin
+      if (phy_wdata != '0) begin
         report_data("phy_wdata outside a write window", phy_wdata, '0);
       end
       return;
     end
     k = int'(cycle - slot_handshake[active] - 6);
     expected = model.pattern[k];
-    if (checking && !slot_aborted[active] && phy_wdata != expected) begin
+    if (!slot_aborted[active] && phy_wdata != expected) begin
       report_data($sformatf("phy_wdata beat %0d", k), phy_wdata, expected);
     end
     stored = phy_wdata ^ corruption(1, k);
@@ -432,16 +445,16 @@ package trn_ref_phy;
   function void command_stream();
     bit presented;
     bit handshake;
-    if (checking && reset_cycles >= 4 && cmd_valid) begin
+    if (reset_cycles >= 4 && cmd_valid) begin
       model.fail($sformatf("cycle %0d: cmd_valid high during reset", cycle));
     end
-    if (checking && rst_n && cmd_was_waiting && (!cmd_valid || cmd_data != cmd_last_data)) begin
+    if (rst_n && cmd_was_waiting && (!cmd_valid || cmd_data != cmd_last_data)) begin
       model.fail($sformatf("cycle %0d: burst request %h withdrawn or changed before its handshake", cycle, cmd_last_data));
     end
     presented = cmd_valid && !cmd_was_waiting;
     cmd_ready = ($urandom % 100) < cmd_ready_percent;
     handshake = cmd_valid && cmd_ready;
-    if (checking && presented) begin
+    if (presented) begin
       check_request_time();
     end
     if (handshake) begin
@@ -606,10 +619,10 @@ package trn_ref_phy;
   function void settings_stream();
     bit presented;
     bit handshake;
-    if (checking && reset_cycles >= 4 && phy_reg_valid) begin
+    if (reset_cycles >= 4 && phy_reg_valid) begin
       model.fail($sformatf("cycle %0d: phy_reg_valid high during reset", cycle));
     end
-    if (checking && rst_n && reg_was_waiting && (!phy_reg_valid || phy_reg_data != reg_last_data)) begin
+    if (rst_n && reg_was_waiting && (!phy_reg_valid || phy_reg_data != reg_last_data)) begin
       model.fail($sformatf("cycle %0d: settings word %h withdrawn or changed before its handshake", cycle, reg_last_data));
     end
     presented = phy_reg_valid && !reg_was_waiting;
@@ -618,7 +631,7 @@ package trn_ref_phy;
     end
     phy_reg_ready = settings_ready();
     handshake = phy_reg_valid && phy_reg_ready;
-    if (checking && presented) begin
+    if (presented) begin
       check_settings_time();
     end
     if (handshake) begin
@@ -675,7 +688,6 @@ package trn_ref_phy;
     logic [31:0] expected;
     int p;
     settings_log.push_back(phy_reg_data);
-    settings_log_cycle.push_back(cycle);
     settings_pending = 1;
     settings_word = phy_reg_data;
     if (apply_on) begin

@@ -1,4 +1,3 @@
-// Reference model of the training engine as seen at its ports.
 package trn_ref_pkg;
 
   // SIZES
@@ -622,6 +621,7 @@ package trn_ref_pkg;
     bit check_data;
     bit affected;
     bit cut;
+    bit in_reset;
     int accepted;
     int cut_at;
   endclass
@@ -674,6 +674,7 @@ package trn_ref_pkg;
       request.check_data = check_data;
       request.affected = 0;
       request.cut = 0;
+      request.in_reset = 0;
       request.accepted = 0;
       request.cut_at = 0;
       seq = packet_count;
@@ -780,9 +781,13 @@ package trn_ref_pkg;
       int seq;
       seq = send_packet[0];
       if (send_first[0]) begin
+        if (awaiting.size() >= 31) begin
+          model.fail($sformatf("request header taken with %0d requests outstanding", awaiting.size()));
+        end
         awaiting.push_back(seq);
         if (core_in_reset) begin
           requests[seq].affected = 1;
+          requests[seq].in_reset = 1;
         end
       end
       requests[seq].accepted++;
@@ -882,6 +887,9 @@ package trn_ref_pkg;
         return;
       end
       if (response.trailer == {24'b0, request.status}) begin
+        if (request.in_reset) begin
+          model.fail($sformatf("request %h accepted during rst_n was carried out", request.words[0]));
+        end
         if (reset_cut_seen) begin
           model.fail($sformatf("complete response to %h after a cut or RESET response", request.words[0]));
         end

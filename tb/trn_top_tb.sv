@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
-// Self-checking testbench of trn_top against the reference model.
 module trn_top_tb;
   import trn_ref_pkg::*;
-
 
   // DUT PORTS
   logic clk;
@@ -25,8 +23,8 @@ module trn_top_tb;
   logic mgmt_rsp_ready;
   logic scan_en;
   logic test_mode;
-  logic [44:0] scan_in;
-  logic [44:0] scan_out;
+  logic [45:0] scan_in;
+  logic [45:0] scan_out;
 
   trn_top dut (
     .clk           (clk),
@@ -75,7 +73,7 @@ module trn_top_tb;
 
     function new(real clock_period);
       period_ns = clock_period;
-      watchdog_ns = 400000.0;
+      watchdog_ns = 200000.0;
       checking = 0;
       core_request = 0;
       mgmt_request = 0;
@@ -92,6 +90,9 @@ module trn_top_tb;
     task clocks(int count);
       realtime now;
       longint edge_index;
+      if (count <= 0) begin
+        return;
+      end
       now = $realtime;
       edge_index = longint'($floor(now / period_ns)) + count;
       #(real'(edge_index) * period_ns + 0.1 - now);
@@ -101,14 +102,16 @@ module trn_top_tb;
     task mgmt_clocks(int count);
       realtime now;
       longint edge_index;
+      if (count <= 0) begin
+        return;
+      end
       now = $realtime;
       edge_index = longint'($floor((now - 6.7) / 5.0)) + count;
       #(6.7 + 5.0 * real'(edge_index) + 0.1 - now);
     endtask
 
     task finish_packet(int seq, output trn_mgmt_response response);
-      int waited;
-      waited = 0;
+      int waited = 0;
       while (!host.responses.exists(seq) && waited < 40000) begin
         mgmt_clocks(1);
         waited++;
@@ -123,17 +126,12 @@ module trn_top_tb;
     endtask
 
     // REGISTER ACCESS
-    // Read and check against the model; data holds what came back
-    task read_words(int target, int address, int count, output logic [31:0] data [$]);
-      trn_mgmt_response response;
-      finish_packet(host.enqueue_read(target, address, count), response);
-      data = response.data;
-    endtask
-
-    task check_read(int target, int address, int count);
-      trn_mgmt_response response;
-      finish_packet(host.enqueue_read(target, address, count), response);
-    endtask
+    // Packets are queued and checked by the host when their responses arrive,
+    // as the model takes each packet's effect in the order they are queued.
+    // Only a read whose data the test needs waits for its response.
+    function void check_read(int target, int address, int count);
+      void'(host.enqueue_read(target, address, count));
+    endfunction
 
     task read_one(int target, int address, output logic [31:0] value);
       trn_mgmt_response response;
@@ -141,23 +139,25 @@ module trn_top_tb;
       value = (response.data.size() > 0) ? response.data[0] : 32'hDEAD_BEEF;
     endtask
 
-    task write_words(int target, int address, logic [31:0] data [$]);
+    // A read whose value the model cannot know
+    task read_unchecked(int target, int address, output logic [31:0] value);
       trn_mgmt_response response;
-      finish_packet(host.enqueue_write(target, address, data), response);
+      logic [31:0] none [$];
+      finish_packet(host.enqueue('{request_header(OPCODE_READ, target, 0, address)}, ST_OK, none, 0), response);
+      value = (response.data.size() > 0) ? response.data[0] : 32'hDEAD_BEEF;
     endtask
 
-    task write_one(int target, int address, logic [31:0] value);
-      logic [31:0] data [$];
-      data.push_back(value);
-      write_words(target, address, data);
-    endtask
+    function void write_words(int target, int address, logic [31:0] data [$]);
+      void'(host.enqueue_write(target, address, data));
+    endfunction
 
-    task raw_packet(logic [31:0] words [$], logic [7:0] status);
-      trn_mgmt_response response;
-      finish_packet(host.enqueue_raw(words, status), response);
-    endtask
+    function void write_one(int target, int address, logic [31:0] value);
+      void'(host.enqueue_write(target, address, '{value}));
+    endfunction
 
-    // TIMING HELPERS
+    function void raw_packet(logic [31:0] words [$], logic [7:0] status);
+      void'(host.enqueue_raw(words, status));
+    endfunction
 
     // Wait until every queued packet has its response
     task drain();
@@ -206,8 +206,8 @@ module trn_top_tb;
       end
     endtask
 
-    task configure(int delay_low, int delay_high, int vref_low, int vref_high, int passes,
-                             int burst, int gap, int latency);
+    task configure(int delay_low, int delay_high, int vref_low, int vref_high, int passes, int burst, int gap,
+                   int latency);
       logic [31:0] data [$];
       data.push_back(32'(delay_low) | (32'(delay_high) << 8));
       data.push_back(32'(vref_low) | (32'(vref_high) << 8));
@@ -230,20 +230,28 @@ module trn_top_tb;
       write_words(7, 8, data);
     endtask
 
-    task start_training(int direction);
+    // The COMMAND write may close a packet that also writes the settings from
+    // DELAY_RANGE on; busy is set before the write's response is sent
+    task start_training(int direction, logic [31:0] settings [$] = '{});
+      trn_mgmt_response response;
+      logic [31:0] status;
+      int seq;
+      seq = host.enqueue_write(7, 8 - settings.size(), {settings, 32'h1 | (32'(direction) << 4)});
       if (model.command(32'h1 | (32'(direction) << 4), 0) != 1) begin
         model.fail("bench: the model rejects this training");
       end
       trn_ref_phy::sweep_start(direction);
       host.in_training = 1;
-      command_write(32'h1 | (32'(direction) << 4));
+      finish_packet(seq, response);
+      read_status(status);
+      host.check_busy_status(status, 1, 0);
     endtask
 
     task finish_training();
       logic [31:0] status;
-      int polls;
-      polls = 0;
-      while (!trn_ref_phy::sweep_done) begin
+      int sweep_polls = 0;
+      int centering_polls = 0;
+      while (!trn_ref_phy::sweep_done && sweep_polls <= 2000) begin
         clocks(400);
         if (!trn_ref_phy::sweep_done) begin
           read_status(status);
@@ -251,21 +259,21 @@ module trn_top_tb;
             host.check_busy_status(status, 1, 0);
           end
         end
-        polls++;
-        if (polls > 2000) begin
-          model.fail("sweep does not finish");
-          break;
-        end
+        sweep_polls++;
       end
-      polls = 0;
+      if (!trn_ref_phy::sweep_done) begin
+        model.fail($sformatf("sweep does not finish: %0d of %0d points requested, %0d settings words, %0d closed",
+                             trn_ref_phy::next_point, trn_ref_phy::sweep_points, trn_ref_phy::settings_cycle.size(),
+                             model.points));
+      end
       do begin
         clocks(200);
         read_status(status);
         if (status[0]) begin
           host.check_busy_status(status, 0, 0);
         end
-        polls++;
-      end while (status[0] && polls < 2000);
+        centering_polls++;
+      end while (status[0] && centering_polls < 2000);
       trn_ref_phy::sweep_stop();
       model.train_finish();
       host.in_training = 0;
@@ -280,6 +288,8 @@ module trn_top_tb;
       finish_training();
     endtask
 
+    // An apply of a set that is not valid shows busy for at most 4 cycles, so
+    // the first STATUS read after the COMMAND response sees it over
     task apply(int direction);
       logic [31:0] status;
       int polls;
@@ -287,7 +297,7 @@ module trn_top_tb;
         model.fail("bench: the model rejects this apply");
       end
       trn_ref_phy::apply_start(direction);
-      host.applying = 1;
+      host.applying = trn_ref_phy::apply_expected.size() > 0;
       command_write(32'h2 | (32'(direction) << 4));
       polls = 0;
       do begin
@@ -297,6 +307,9 @@ module trn_top_tb;
         end
         polls++;
       end while (status[0] && polls < 2000);
+      if (trn_ref_phy::apply_expected.size() == 0 && polls > 1) begin
+        model.fail("APPLY of a set that is not valid stays busy");
+      end
       trn_ref_phy::apply_stop();
       host.applying = 0;
       if (status != model.status_word(0, 0, 0)) begin
@@ -351,8 +364,12 @@ module trn_top_tb;
                  model.train_delay_low / 8 - margin, model.train_delay_high / 8 + margin);
     endtask
 
-    task check_counts(int channel);
-      check_read(channel, 'h80, LANES);
+    task check_counts(int channel_mask);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (channel_mask[channel]) begin
+          check_read(channel, 'h80, LANES);
+        end
+      end
     endtask
 
     task check_top_registers();
@@ -364,7 +381,6 @@ module trn_top_tb;
     endtask
 
     // RESETS
-    // Registers read their reset values from the first access after the reset
     task core_reset_start();
       core_request = 0;
     endtask
@@ -401,8 +417,7 @@ module trn_top_tb;
     endtask
 
     task wait_points(int count);
-      int waited;
-      waited = 0;
+      int waited = 0;
       while (trn_ref_phy::next_point < count && waited < 20000) begin
         clocks(4);
         waited++;
@@ -412,8 +427,8 @@ module trn_top_tb;
     // Sustained read sweep of 256-beat bursts on all four channels
     task test_workload();
       load_eyes("tests/cases/workload.txt", 0);
-      configure(28, 31, 14, 15, 1, 255, 16, 32);
-      train(0);
+      start_training(0, '{32'h1F1C, 32'h0F0E, 32'd1, 32'd255, 32'd16, 32'd32});
+      finish_training();
       $display("FIGURE point_cycles %0d", trn_ref_phy::longest_interval);
       $display("FIGURE sweep_start_ns %0d", int'(real'(trn_ref_phy::first_point_handshake) * period_ns));
       $display("FIGURE sweep_end_ns %0d", int'(real'(trn_ref_phy::sweep_end_cycle) * period_ns));
@@ -424,7 +439,7 @@ module trn_top_tb;
       check_records(0, 0);
       check_centers(0, 0, 2);
       check_trained_maps(4'hF, 0);
-      check_counts(1);
+      check_counts(4'hF);
     endtask
 
     task test_read_training();
@@ -437,7 +452,7 @@ module trn_top_tb;
       check_read(7, 'h1000 + 288, 8);
       check_trained_maps(4'b0001, 1);
       check_trained_maps(4'b1000, 0);
-      check_counts(2);
+      check_counts(4'hF);
       apply(0);
       apply(1);
     endtask
@@ -452,7 +467,7 @@ module trn_top_tb;
       check_read(7, 'h1000, 8);
       check_trained_maps(4'b0010, 1);
       check_trained_maps(4'b0100, 0);
-      check_counts(3);
+      check_counts(4'hF);
       apply(1);
       apply(0);
     endtask
@@ -473,7 +488,11 @@ module trn_top_tb;
       select_bank(0);
       check_trained_maps(4'b0010, 1);
       check_maps(4'b0001, 3, 4, 3, 4);
+      // rows 16 below the trained ones, which differ only in the top Vref bit, stay clear
+      check_maps(4'hF, 14, 15, 0, 1);
+      check_centers(0, 0, 2);
       check_records(0, 0);
+      check_records(0, 1);
       check_centers(0, 1, 1);
       configure(17, 17, 5, 5, 1, 7, 8, 18);
       train(1);
@@ -487,7 +506,8 @@ module trn_top_tb;
       train(1);
       check_trained_maps(4'b0001, 0);
       check_records(1, 0);
-      check_counts(0);
+      check_records(1, 1);
+      check_counts(4'hF);
     endtask
 
     // Non-default values in every kind of register before a reset
@@ -513,8 +533,7 @@ module trn_top_tb;
     endtask
 
     task wait_response_words(int seq, int count);
-      int waited;
-      waited = 0;
+      int waited = 0;
       while (!(host.awaiting.size() > 0 && host.awaiting[0] == seq && host.rsp_state == 1
                && host.rsp_current.data.size() >= count) && waited < 20000) begin
         mgmt_clocks(1);
@@ -526,8 +545,7 @@ module trn_top_tb;
     endtask
 
     task wait_accepted(int seq, int count);
-      int waited;
-      waited = 0;
+      int waited = 0;
       while (host.requests[seq].accepted < count && waited < 20000) begin
         mgmt_clocks(1);
         waited++;
@@ -570,6 +588,7 @@ module trn_top_tb;
       // cut after the header, then after two data words
       for (int cut = 1; cut <= 3; cut += 2) begin
         dirty_registers();
+        drain();
         data = '{32'h0000_1F05, 32'h0000_0C03, 32'd3, 32'd40};
         build_packet(OPCODE_WRITE, 7, 3, data, words);
         seq = host.enqueue(words, ST_OK, none, 0);
@@ -592,6 +611,7 @@ module trn_top_tb;
       end
       // a long response cut after twenty words, with three requests behind it
       dirty_registers();
+      drain();
       seq = host.enqueue_read(1, 0, 144);
       seqs.delete();
       seqs.push_back(host.enqueue_read(7, 0, 1));
@@ -645,6 +665,7 @@ module trn_top_tb;
       check_channel_registers(3);
       // cut after the header and after one data word; the next word is a header
       for (int cut = 1; cut <= 2; cut++) begin
+        drain();
         old_passes = model.passes;
         data = '{32'd9, 32'd77, 32'd11};
         build_packet(OPCODE_WRITE, 7, 4, data, words);
@@ -660,7 +681,7 @@ module trn_top_tb;
         seq = host.enqueue_read(7, 0, 1);
         mgmt_reset_end();
         finish_packet(seq, response);
-        read_one(7, 4, value);
+        read_unchecked(7, 4, value);
         if (cut == 2 && value == 32'd9) begin
           model.passes = 9;
         end else if (value != 32'(old_passes)) begin
@@ -669,6 +690,7 @@ module trn_top_tb;
         check_top_registers();
       end
       // a long response dropped after twenty words; nothing more is owed
+      drain();
       seq = host.enqueue_read(1, 0, 144);
       seqs.delete();
       seqs.push_back(host.enqueue_read(7, 0, 1));
@@ -678,7 +700,7 @@ module trn_top_tb;
       check_read(7, 0, 16);
       check_channel_registers(1);
       check_records(0, 0);
-      check_counts(2);
+      check_counts(4'b0100);
     endtask
 
     // Random register traffic, some of it left in flight
@@ -707,13 +729,15 @@ module trn_top_tb;
       check_read($urandom % 4, 'h70, 1);
     endtask
 
-    // Both resets and each alone, started at every clk offset from a request or response word
+    // Both resets and each alone, started at every clk offset from a request word
+    // and at every second one from a response word, whose crossing is longer
     task test_reset_sweep();
       int seq;
       for (int kind = 0; kind < 3; kind++) begin
         for (int reference = 0; reference < 2; reference++) begin
           for (int offset = 0; offset < 10; offset++) begin
-            random_traffic(1 + $urandom % 2);
+            drain();
+            random_traffic(1);
             if (reference == 0) begin
               seq = host.enqueue_read(7, 0, 1);
               wait_accepted(seq, 1);
@@ -721,7 +745,7 @@ module trn_top_tb;
               seq = host.enqueue_read(0, 'h50, 4);
               wait_response_words(seq, 0);
             end
-            clocks(offset);
+            clocks(offset * (1 + reference));
             pulse_reset(kind != 1, kind != 0);
             drain();
             restore_registers();
@@ -729,6 +753,9 @@ module trn_top_tb;
         end
       end
       check_top_registers();
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        check_read(channel, 'h70, 1);
+      end
     endtask
 
     // Back-pressure on all streams, late settings words, and a slow PHY
@@ -830,6 +857,16 @@ module trn_top_tb;
       write_words(1, 'hFF, '{32'hFFFF_FFFF});
       write_words(1, 'h50 + model.num_sources, '{32'hFFFF_FFFF});
       check_channel_registers(1);
+      // the upper half, whose low seven address bits repeat the lane selects, writes none of them
+      data.delete();
+      for (int i = 0; i < 128; i++) begin
+        data.push_back(32'hFFFF_FFFF);
+      end
+      write_words(4, 'h80, data);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        check_read(channel, 0, LANES);
+      end
+      data.delete();
       write_one(4, 5, 32'h1F);
       write_one(4, 9, 32'h101);
       write_one(4, 20, 32'h1FF);
@@ -874,7 +911,7 @@ module trn_top_tb;
       check_records(0, 0);
       check_centers(0, 0, 2);
       check_trained_maps(4'b1010, 0);
-      check_counts(3);
+      check_counts(4'b1000);
       apply(0);
       check_read(7, 9, 1);
     endtask
@@ -889,6 +926,7 @@ module trn_top_tb;
       train(1);
       check_records(0, 0);
       check_records(1, 0);
+      check_centers(0, 0, 1);
       apply(0);
       apply(1);
       pulse_reset(1, 0);
@@ -904,20 +942,28 @@ module trn_top_tb;
       train(0);
       load_eyes("tests/cases/sequence_last.txt", 0);
       select_bank(0);
+      // The third training's current set was valid from the first and reads 0
+      // until its centering ends. Fifteen passes of 15 beats keep the sweep
+      // running through the reads below.
+      configure(20, 27, 10, 11, 15, 14, 8, 18);
       start_training(0);
       check_read(7, 'h1000, 144);
       check_read(7, 'h2000 + 144, 72);
       check_read(7, 'h1400, 144);
       check_read(7, 1, 1);
-      wait_points(12);
+      wait_points(8);
       void'(model.command(32'h2, 1));
       command_write(32'h2);
       check_read(7, 'h1000 + 72, 72);
+      if (trn_ref_phy::sweep_done) begin
+        model.fail("bench: the sweep ended before the checks of the invalid set");
+      end
       finish_training();
       write_one(7, 1, 32'h8);
       check_records(0, 0);
       check_records(0, 1);
       check_centers(0, 0, 3);
+      check_centers(0, 1, 3);
       check_read(7, 'h1000 + 288, 32);
       apply(0);
       read_one(7, 1, value);
@@ -930,38 +976,54 @@ module trn_top_tb;
       train(1);
       check_trained_maps(4'hF, 0);
       check_records(1, 0);
-      check_counts(0);
+      check_counts(4'b0001);
       configure(9, 22, 20, 21, 2, 11, 9, 44);
       train(1);
       check_trained_maps(4'b0110, 0);
       check_records(1, 0);
+      check_records(1, 1);
+      check_centers(1, 0, 3);
       check_centers(1, 1, 2);
     endtask
 
     // The DRAM holds only what was written; every read training loads it again
     task test_read_pattern();
+      logic [31:0] data [$];
       load_eyes("tests/cases/read_pattern.txt", 0);
       configure(24, 31, 6, 7, 1, 7, 8, 18);
       train(0);
       check_trained_maps(4'b0011, 0);
       check_records(0, 0);
-      for (int s = 0; s < model.num_sources; s++) begin
-        write_one(4, 'h50 + s, 32'h1357_9BDF * (s + 3));
+      // every lane select and seed written, with sources beyond NUM_SOURCES, and read back
+      data.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        data.push_back(32'((5 * lane + 1) % (model.num_sources + 2)) | ((lane % 3 == 0) ? 32'h100 : 32'h0));
+      end
+      write_words(4, 0, data);
+      write_one(2, 29, 32'h101);
+      write_one(1, 57, 32'h100 | 32'(model.num_sources - 1));
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        data.delete();
+        for (int source = 0; source < model.num_sources; source++) begin
+          data.push_back(32'h1357_9BDF * (source + 3) + 32'h0102_0304 * channel);
+        end
+        write_words(channel, 'h50, data);
       end
       write_one(0, 'h51, 32'h0);
-      write_one(4, 13, 32'h100 | 32'(2 % model.num_sources));
-      write_one(3, 70, 32'h107);
-      configure(24, 31, 6, 7, 2, 11, 8, 18);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        check_read(channel, 0, LANES);
+        check_read(channel, 'h50, model.num_sources + 1);
+      end
+      configure(24, 31, 6, 7, 2, 12, 8, 18);
       train(0);
       check_trained_maps(4'b1100, 0);
       check_records(0, 0);
       check_centers(0, 1, 1);
-      check_counts(3);
+      check_counts(4'b1000);
     endtask
 
     task run_test(string name);
       case (name)
-        "probe":          begin check_read(7, 0, 16); configure(20, 35, 8, 10, 1, 7, 8, 18); check_read(7, 0, 16); write_one(7, 3, 32'h3f00); check_read(7, 3, 1); write_one(7, 4, 32'h1f00); check_read(7, 0, 16); end
         "workload":       test_workload();
         "read_training":  test_read_training();
         "write_training": test_write_training();
@@ -992,6 +1054,8 @@ module trn_top_tb;
 
     task finish_bench();
       clocks(20);
+      $display("%0d packets answered, %0d burst requests, %0d settings words, %0d cycles", host.packet_count,
+               trn_ref_phy::requests_seen, trn_ref_phy::settings_log.size(), trn_ref_phy::cycle);
       if (model.errors_found == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -1150,6 +1214,14 @@ module trn_top_tb;
       end else begin
         req_waiting = req_valid;
       end
+      if (release_pending && core_level) begin
+        if (!req_valid || mgmt_req_ready) begin
+          release_pending = 0;
+        end else if ($realtime - release_time > 55.0) begin
+          tests.model.fail("mgmt_req_ready still low 10 mgmt_clk cycles after the reset");
+          release_pending = 0;
+        end
+      end
       if (rsp_waiting && (!mgmt_rsp_valid || mgmt_rsp_data != rsp_last)) begin
         tests.model.fail($sformatf("response word %h withdrawn or changed before its transfer", rsp_last));
       end
@@ -1171,8 +1243,7 @@ module trn_top_tb;
   end
 
   // Ports react within their synchronizer latency, rst_n reaches mgmt_req_ready
-  // within about 4 mgmt_clk cycles, a word on offer at rst_n stays on offer,
-  // and mgmt_req_ready rises within 10 mgmt_clk cycles of the release
+  // within about 4 mgmt_clk cycles, and a word on offer at rst_n stays on offer
   function void check_mgmt_resets();
     bit new_offer;
     new_offer = mgmt_rsp_valid && !rsp_waiting;
@@ -1190,14 +1261,6 @@ module trn_top_tb;
       end
       if (mgmt_rsp_valid && (new_offer || rsp_offered >= tests.core_reset_fall + 30.0)) begin
         tests.model.fail($sformatf("response word %h offered during rst_n", mgmt_rsp_data));
-      end
-    end
-    if (release_pending && core_level && mgmt_level) begin
-      if (!req_valid || mgmt_req_ready) begin
-        release_pending = 0;
-      end else if ($realtime - release_time > 55.0) begin
-        tests.model.fail("mgmt_req_ready still low 10 mgmt_clk cycles after the reset");
-        release_pending = 0;
       end
     end
   endfunction
