@@ -117,7 +117,8 @@ Resets
    * - ``mgmt_rst_n`` alone
      - no response is owed for earlier requests; the first word accepted
        after the reset is taken as a header; registers and a running training
-       are not touched
+       are not touched; data words of a cut write that were carried out
+       before the reset stay written
    * - both together
      - as ``mgmt_rst_n`` alone, and the ``clk`` domain as for ``rst_n``
    * - first access after either reset

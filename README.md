@@ -8,12 +8,14 @@ and its center. The block has two levels: four copies of the hardened channel
 partition `trn_channel` (9 SRAMs each) under the top level `trn_top` (2 result
 SRAMs, management, sequencer, centering).
 
-![trn_channel placed](runs/trn_channel_placed.png)
+![trn_channel routed](runs/trn_channel_routed.png)
 
 The design is **not signed off**. This revision holds the specification, the
-full RTL at `NUM_SOURCES = 3`, the reference model and testbench, the
-constraints by mode, and both levels placed on the designed floorplan. Routing,
-GDS and the whole sign-off run are the next step.
+full RTL at `NUM_SOURCES = 3`, the reference model and a testbench that
+passes all its runs and the mutant bars, the constraints by mode, the
+partition routed to GDS with scan chains and a clock tree, and the top placed.
+The top's clock tree and routing and the whole sign-off run are the next
+step.
 
 ## Targets and results
 
@@ -27,17 +29,22 @@ table of runs and a record of each.
 | Partition cells | planned 22,000, corrected to 27,000 | 26,801 at NUM_SOURCES 3 (36,938 at 9) | runs/synth_num_sources.rst |
 | Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
 | Partition utilization | 53% | 50.8% placed (51% reported by the placer) | CI flow, check_floorplan |
-| Point cost (`FIGURE point_cycles`) | 272 cycles | open: the bench does not pass yet | bench `test=workload` |
-| Bench, 12 runs | all pass, under 40 s together | 0 of 12 pass, 330 s together (listed in signoff/pending) | `make bench-top` |
+| Core clock at SS, routed partition | 1.0 GHz | met, worst setup slack +93.8 ps, hold +7.5 ps, 0 DRC | runs/channel_routed.rst |
+| Point cost (`FIGURE point_cycles`) | 272 cycles | 272 | bench `test=workload` |
+| Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass, 28 s together | `make bench-top` |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 | `make mutants` |
+| Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
+| Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | not judged yet (needs the clock tree and routing) | |
 | IR drop | 1% partition, 2% top | not judged yet (needs routing) | |
-| Hold buffers, SLVT share, clock slew | < 10% area, <= 32% cells, 80 ps | not judged yet (needs the clock tree) | |
+| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 8.4% and 11.6% | runs/channel_routed.rst |
+| Clock slew | 80 ps | not judged yet | |
 
 Figures are from the runs of the commit that added this table; placement
 figures are before the clock tree, so hold and slew are not yet meaningful.
-CI (`make ci`) takes about an hour and a half, most of it two bench builds
-of about 15 minutes each under sign-off and the partition flow, which is over
-the 20-minute aim.
+CI (`make ci`) runs the mutant checks of both levels (about 12 and 6
+minutes), coverage and the partition flow through global placement (about
+12 minutes) side by side.
 
 What is open stands in `signoff/pending` with its figure.
 
@@ -73,6 +80,8 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 | `make mutants` | the same with mutants |
 | `make trn_channel-place`, `make trn_top-place` | flow of a level through placement, into `build/LEVEL/` |
 | `make early` | `signoff run --early` on the placed partition and the synthesized top |
+| `make coverage` | `signoff run --only coverage` on both levels |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines); everything in it is rebuilt by `make`.
