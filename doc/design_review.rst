@@ -32,8 +32,10 @@ Review of the plan
      - Budgets count from the mean clock arrival at the registers of each
        level (``at_mean_arrival``), and the top's registers are balanced to
        the partitions' register arrival.
-     - constraints of both levels; flat timing script at SS and FF (next
-       step of the project, not yet run)
+     - constraints of both levels; flat timing (``make check-flat-timing``)
+       at SS and FF, so far run on placed databases only, where it misses
+       setup on 19 to 25 ``phy_wdata`` bits a partition by 53 to 75 ps with
+       ideal clocks; the routed top has not been timed flat yet
    * - DR-2
      - Delay range 28 to 35: word 4 never reaches slot 7 and is never
        written, and slots 0 to 3 carry the previous row's passes into the
@@ -57,7 +59,8 @@ Review of the plan
      - Every gate's enable is ORed with the bank's reset; the minimum reset
        length covers the latch.
      - ``test=reset_core`` (every register read in the first access after
-       reset); four-state reset simulation (next step, not yet run)
+       reset); four-state reset simulation (``make check-xprop``), which
+       passes on the synthesized netlists and on the RTL
    * - DR-5
      - A record of bounds, center and eye flag needs 34 bits, and four do not
        fit a 128-bit word.
