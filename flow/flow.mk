@@ -55,19 +55,53 @@ $(1)-stage-%:
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 
+# ECO
+# The last violations of a routed level are mended by a scripted stage,
+# flow/common/eco.tcl, in the variant eco: it starts from a copy of the
+# routed database of the variant base and ends in the flow's own final
+# report and GDS steps, which write 6_final.* of the variant eco.
+ECO_VARIANT = eco
+results_of = build/$(1)/results/asap7/$(1)/$(2)
+
+define eco_targets
+.PHONY: $(1)-eco
+$(1)-eco:
+	$$(MAKE) -f flow/flow.mk $(1)-orfs-finish
+	$$(MAKE) -f flow/flow.mk $$(call results_of,$(1),$$(ECO_VARIANT))/6_final.gds
+
+$$(call results_of,$(1),$$(ECO_VARIANT))/6_final.gds: $$(call results,$(1))/6_final.odb flow/common/eco.tcl
+	mkdir -p $$(call results_of,$(1),$$(ECO_VARIANT))
+	cp $$(call results,$(1))/6_final.odb $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.odb
+	cp $$(call results,$(1))/6_final.sdc $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.sdc
+	cp $$(call results,$(1))/6_final.spef $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.spef
+	rm -f $$(call results_of,$(1),$$(ECO_VARIANT))/6_1_fill.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) RUN_SCRIPT=flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $$(call results_of,$(1),$$(ECO_VARIANT))/6_1_fill.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-6_report do-gds
+	test -s $$@
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
+
 # PARTITION VIEWS
-# Abstract LEF and one Liberty model a corner, from the routed partition
+# Abstract LEF and one Liberty model a corner, from the partition after its
+# ECO, or in CI from an earlier stage of the CI variant
 VIEW_SOURCE ?= 6_final
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_SOURCE)),$(ECO_VARIANT),$(FLOW_VARIANT))
 
 .PHONY: trn_channel-views
 trn_channel-views:
+ifeq ($(VIEW_SOURCE),6_final)
+	$(MAKE) -f flow/flow.mk trn_channel-eco
+else
 	$(ORFS) $(call orfs_args,trn_channel) $(CURDIR)/$(call results,trn_channel)/2_1_floorplan.odb
-	$(ORFS) $(call orfs_args,trn_channel) $(if $(filter 6_final,$(VIEW_SOURCE)),finish,$(CURDIR)/$(call results,trn_channel)/$(VIEW_SOURCE).odb)
+	$(ORFS) $(call orfs_args,trn_channel) $(CURDIR)/$(call results,trn_channel)/$(VIEW_SOURCE).odb
+endif
 	$(MAKE) -f flow/flow.mk $(CHANNEL_VIEWS)/trn_channel.lef
 
-$(CHANNEL_VIEWS)/trn_channel.lef: $(call results,trn_channel)/$(VIEW_SOURCE).odb flow/trn_channel/views.tcl
+$(CHANNEL_VIEWS)/trn_channel.lef: $(call results_of,trn_channel,$(VIEW_VARIANT))/$(VIEW_SOURCE).odb flow/trn_channel/views.tcl
 	for corner in slow fast typical; do \
-	  $(ORFS) $(call orfs_args,trn_channel) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) \
+	  $(ORFS) $(call orfs_args,trn_channel) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) \
 	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) RUN_SCRIPT=flow/trn_channel/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner run; \
 	done

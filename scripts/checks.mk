@@ -5,8 +5,9 @@
 # CHECKS_DIR first, and CHECKS_STAGE=synth on the synthesized netlists
 # without parasitics.
 CHECKS_DIR ?= build/checks_sta
-CHECKS_VARIANT ?= base
 CHECKS_STAGE ?= final
+# Routed results come from the variant that the ECO writes
+CHECKS_VARIANT ?= $(if $(filter final,$(CHECKS_STAGE)),eco,base)
 CHECKS_THREADS ?= 4
 CHECKS_MODES ?= func shift
 CHECKS_CORNERS ?= slow fast

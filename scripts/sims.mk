@@ -10,7 +10,8 @@ CELL_VERILOG ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 SCAN_SHIFT = python3 scripts/scan_shift.py
 SIM_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-sim_results = build/$(1)/results/asap7/$(1)/$(SIM_VARIANT)
+# Stages after routing (6_*) come from the variant that the ECO writes
+sim_results = build/$(1)/results/asap7/$(1)/$(if $(filter 6_%,$(2)),eco,$(SIM_VARIANT))
 CELL_MODELS = $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*.v) $(CELL_VERILOG)/empty.v \
   tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 SIM_MODELS = tb/gate_flops.v $(CELL_MODELS)
@@ -21,14 +22,14 @@ SCAN_RUN = $(SCAN_SHIFT) run $(PIN_MODELS) --testbench tb/scan_shift_tb.sv --sim
 
 # stage_netlist LEVEL STAGE TARGET
 define stage_netlist
-	if [ -s $(call sim_results,$(1))/$(2).v ]; then \
-	  cp $(call sim_results,$(1))/$(2).v $(3); \
-	elif [ -s $(call sim_results,$(1))/$(2).odb ]; then \
-	  printf 'read_db %s\nwrite_verilog %s\n' $(call sim_results,$(1))/$(2).odb $(3) > $(3).tcl; \
+	if [ -s $(call sim_results,$(1),$(2))/$(2).v ]; then \
+	  cp $(call sim_results,$(1),$(2))/$(2).v $(3); \
+	elif [ -s $(call sim_results,$(1),$(2))/$(2).odb ]; then \
+	  printf 'read_db %s\nwrite_verilog %s\n' $(call sim_results,$(1),$(2))/$(2).odb $(3) > $(3).tcl; \
 	  openroad -exit -no_init $(3).tcl > $(3).log 2>&1 && test -s $(3) \
 	    || { echo "FAIL: no netlist written from $(2).odb, see $(3).log"; exit 1; }; \
 	else \
-	  echo "FAIL: $(1) has no $(2) netlist or database in $(call sim_results,$(1))"; exit 1; \
+	  echo "FAIL: $(1) has no $(2) netlist or database in $(call sim_results,$(1),$(2))"; exit 1; \
 	fi
 endef
 

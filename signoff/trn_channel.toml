@@ -3,8 +3,8 @@ design = "designs/trn_channel.json"
 
 [files]
 synth = "build/trn_channel/results/asap7/trn_channel/base/1_2_yosys.v"
-odb = "build/trn_channel/results/asap7/trn_channel/base/6_final.odb"
-gds = "build/trn_channel/results/asap7/trn_channel/base/6_final.gds"
+odb = "build/trn_channel/results/asap7/trn_channel/eco/6_final.odb"
+gds = "build/trn_channel/results/asap7/trn_channel/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -14,6 +14,18 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
+
+# The register bus is the management word's 32 bits wide, and the widest
+# channel register, SEED, holds bits 30:0 (specification, Channel registers)
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[31]"]
+reason = "no channel register has a bit 31, so bit 31 of every read word is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[31]"]
+reason = "no channel register has a bit 31, so bit 31 of a written word is not stored"
 
 [[mode]]
 name = "func"

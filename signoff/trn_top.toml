@@ -3,8 +3,8 @@ design = "designs/trn_top.json"
 
 [files]
 synth = "build/trn_top/results/asap7/trn_top/base/1_2_yosys.v"
-odb = "build/trn_top/results/asap7/trn_top/base/6_final.odb"
-gds = "build/trn_top/results/asap7/trn_top/base/6_final.gds"
+odb = "build/trn_top/results/asap7/trn_top/eco/6_final.odb"
+gds = "build/trn_top/results/asap7/trn_top/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -86,5 +86,5 @@ reason = "asynchronous reset pins into trn_reset_sync"
 [[macro]]
 name = "trn_channel"
 lef = "build/trn_channel/views/base/trn_channel.lef"
-gds = "build/trn_channel/results/asap7/trn_channel/base/6_final.gds"
+gds = "build/trn_channel/results/asap7/trn_channel/eco/6_final.gds"
 lib = { slow = "build/trn_channel/views/base/trn_channel_slow.lib", fast = "build/trn_channel/views/base/trn_channel_fast.lib", typical = "build/trn_channel/views/base/trn_channel_typical.lib" }

@@ -22,3 +22,25 @@ foreach inst [[ord::get_db_block] getInsts] {
   $clock_pin disconnect
 }
 utl::info FLW 921 "Took [llength $sram_clock_nets] SRAM clock pins off the tree."
+
+# PARTITION CLOCK PINS OFF THE TREE
+# The tree builder would put the partitions on its macro tree together with
+# the clock gates, and balance both against the partitions' insertion delay,
+# which at the top left the registers spread over 160 ps. The partitions'
+# clock pins are taken off here and get matched branches of their own after
+# the tree (flow/common/partition_clocks.tcl).
+global partition_clock_pins
+set partition_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [string match fakeram* [$master getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm clk]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    utl::error FLW 924 "Partition [$inst getName] has no clocked clk pin"
+  }
+  lappend partition_clock_pins [list [$inst getName] [[$clock_pin getNet] getName]]
+  $clock_pin disconnect
+}
+utl::info FLW 925 "Took [llength $partition_clock_pins] partition clock pins off the tree."

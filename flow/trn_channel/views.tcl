@@ -23,6 +23,25 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
 }
 
+# CLOCK INSERTION
+# Mean clock arrival, from the clk pin, at the partition's flops, which the
+# top balances its own registers to; the mean over all flops stands in for
+# the port registers' mean
+report_worst_slack -max
+set sum 0.0
+set count 0
+foreach clock_pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set sum [expr {$sum + [get_property $clock_pin arrival_max_rise]}]
+  incr count
+}
+if {$count == 0} {
+  error "views: no register found for the clock insertion"
+}
+set insertion_file [open $views/trn_channel_insertion_$view_corner.txt w]
+puts $insertion_file [format "%.1f" [expr {$sum / $count}]]
+close $insertion_file
+puts "views: mean clock arrival at $count registers [format %.1f [expr {$sum / $count}]] ps"
+
 write_timing_model -library_name trn_channel_$view_corner $views/trn_channel_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/trn_channel.lef

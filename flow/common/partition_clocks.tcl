@@ -1,0 +1,156 @@
+# PARTITION CLOCK BRANCHES
+# Sourced after the tree is built, with the SDC read again, propagated
+# clocks and placement parasitics. The partitions' clock pins were taken off
+# the tree before it (flow/common/pre_cts.tcl). They get a branch of their
+# own from the clock port: a trunk buffer beside the port, then an H-tree
+# whose centre lies midway between the outer pins, with a repeater and a
+# leaf buffer on each side, each leaf between two pins. The pins stand one
+# partition step apart, so the branches are matched by their geometry.
+# Then the top's registers are balanced to the partitions' (DR-1): the mean
+# arrival at the top's flops is brought to the arrival at the partition pins
+# plus the partitions' own mean insertion (from their slow timing view), by
+# buffer stages at the root of the register tree or, if the registers are
+# the later ones, in the partition trunk.
+global partition_clock_pins
+if {![info exists partition_clock_pins] || [llength $partition_clock_pins] == 0} {
+  return
+}
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set um [$block getDbUnitsPerMicron]
+
+proc partition_clock_buffer {block master name input x y} {
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# One stage between a net and its loads, except those listed
+proc partition_clock_stage {block master name net keep x y} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $keep} {
+      lappend loads $iterm
+    }
+  }
+  set new_net [partition_clock_buffer $block $master $name $net $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  return $new_net
+}
+
+proc partition_clock_mean {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# PINS AND ROOT
+set root_name [lindex $partition_clock_pins 0 1]
+set root [$block findNet $root_name]
+set pins {}
+foreach entry $partition_clock_pins {
+  lassign $entry inst_name net_name
+  if {$net_name ne $root_name} {
+    utl::error FLW 940 "Partition clock pins on two nets: $net_name and $root_name"
+  }
+  set iterm [[$block findInst $inst_name] findITerm clk]
+  lassign [$iterm getAvgXY] found x y
+  lappend pins [list $x $y $iterm]
+}
+set pins [lsort -integer -index 0 $pins]
+if {[llength $pins] != 4} {
+  utl::error FLW 941 "The H-tree serves four partitions, not [llength $pins]"
+}
+set port [$block findBTerm $root_name]
+if {$port eq "NULL"} {
+  utl::error FLW 942 "The partitions' clock net $root_name is not a port's net"
+}
+set port_box [$port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set core [$block getCoreArea]
+set port_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+
+# H-TREE
+# The buffers stand 1.5 um beyond the pins' edge, outside the partitions
+lassign [lindex $pins 0] x0 pin_y
+set x1 [lindex $pins 1 0]
+set x2 [lindex $pins 2 0]
+set x3 [lindex $pins 3 0]
+set tree_y [expr {$pin_y + int(1.5 * $um)}]
+set left_x [expr {($x0 + $x1) / 2}]
+set right_x [expr {($x2 + $x3) / 2}]
+set centre_x [expr {($left_x + $right_x) / 2}]
+set trunk [partition_clock_buffer $block $buffer_master partition_clock_trunk $root $port_x $port_y]
+set centre [partition_clock_buffer $block $buffer_master partition_clock_centre $trunk $centre_x $tree_y]
+set repeat_left [partition_clock_buffer $block $buffer_master partition_clock_repeat_left $centre [expr {($centre_x + $left_x) / 2}] $tree_y]
+set repeat_right [partition_clock_buffer $block $buffer_master partition_clock_repeat_right $centre [expr {($centre_x + $right_x) / 2}] $tree_y]
+set leaf_left [partition_clock_buffer $block $buffer_master partition_clock_leaf_left $repeat_left $left_x $tree_y]
+set leaf_right [partition_clock_buffer $block $buffer_master partition_clock_leaf_right $repeat_right $right_x $tree_y]
+foreach pin [lrange $pins 0 1] {
+  [lindex $pin 2] connect $leaf_left
+}
+foreach pin [lrange $pins 2 3] {
+  [lindex $pin 2] connect $leaf_right
+}
+estimate_parasitics -placement
+
+# BALANCE
+set insertion_file $::env(CHANNEL_VIEWS)/trn_channel_insertion_slow.txt
+if {![file readable $insertion_file]} {
+  utl::error FLW 943 "No partition insertion in $insertion_file"
+}
+set fp [open $insertion_file]
+set insertion [string trim [read $fp]]
+close $fp
+set partition_pins [lmap pin $pins {get_pins "[[[lindex $pin 2] getInst] getName]/clk"}]
+set root_clock ""
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_full_name $source] eq $root_name} {
+      set root_clock $clock
+    }
+  }
+}
+if {$root_clock eq ""} {
+  utl::error FLW 946 "No clock is defined on $root_name"
+}
+set register_pins [all_registers -clock $root_clock -edge_triggered -clock_pins]
+report_worst_slack -max
+set stage_delay 22.0
+set register_stages 0
+set trunk_stages 0
+for {set round 0} {$round < 8} {incr round} {
+  set target [expr {[partition_clock_mean $partition_pins] + $insertion}]
+  set registers [partition_clock_mean $register_pins]
+  set miss [expr {$target - $registers}]
+  utl::info FLW 944 [format "Partition pins %.1f ps + insertion %.1f ps, top registers %.1f ps: %+.1f ps" \
+    [partition_clock_mean $partition_pins] $insertion $registers $miss]
+  set stages [expr {int(round(abs($miss) / $stage_delay))}]
+  if {$stages == 0} {
+    break
+  }
+  for {set i 0} {$i < $stages} {incr i} {
+    if {$miss > 0} {
+      set root [partition_clock_stage $block $buffer_master partition_clock_register_delay_$register_stages \
+        $root {partition_clock_trunk} $port_x [expr {$port_y + $register_stages * [$buffer_master getHeight]}]]
+      incr register_stages
+    } else {
+      set trunk [partition_clock_stage $block $buffer_master partition_clock_trunk_delay_$trunk_stages \
+        $trunk {} $port_x [expr {$port_y + ($trunk_stages + 1) * [$buffer_master getHeight]}]]
+      incr trunk_stages
+    }
+  }
+  estimate_parasitics -placement
+}
+utl::info FLW 945 "$register_stages stages ahead of the register tree, $trunk_stages in the partition trunk"
