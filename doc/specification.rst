@@ -1034,15 +1034,20 @@ the cell area at 53% utilization and the pin slots:
 Top
 ---
 
-The top outline is 900 x 225 um (4:1). The four partitions sit in a row 5 um
-above the bottom edge, channel 0 at the left, 10 um apart: 4 x 210 + 3 x 10
-= 870 um, with 15 um at each side (the macro placer's 0.144 um grid makes
-the channels 9.888 um). Their PHY pins sit on the top's bottom
-edge directly below, joined by short straight wires on the pins' layers. ``cmd_*`` and ``phy_reg_*`` leave on the bottom edge in the middle channel
+The top outline is 900 x 225 um (4:1). The four partitions sit in a row
+4.59 um above the bottom edge, channel 0 at the left, 10 um apart: 4 x 210 +
+3 x 10 = 870 um, with 15 um at each side (the macro placer's 0.144 um grid
+makes the channels 9.888 um). Below them, above the core's 1.35 um margin,
+a strip of four rows holds the buffers of the top's PHY ports, then the
+2 um row halo. Their PHY pins sit on the top's bottom edge directly below
+the partition pins, each joined through its port buffer in the strip by
+short wires. With the partitions on the core's edge, the 4,608 PHY port
+buffers had no room below them and were placed in the channels, and global
+routing overflowed under the partitions. ``cmd_*`` and ``phy_reg_*`` leave on the bottom edge in the middle channel
 together with ``clk`` and ``rst_n``, because from the outer margins their
 paths to the sequencer missed the 450 ps budgets by up to 90 ps in placement, and
 ``mgmt_*`` and ``scan_*`` enter on the top edge. The band above the
-partitions, 115 um deep, holds the management logic and FIFOs below the top
+partitions, about 112 um deep, holds the management logic and FIFOs below the top
 edge pins, the registers and sequencer in the middle, and the centering
 engine beside the two result SRAMs.
 
@@ -1050,10 +1055,26 @@ Clock tree
 ----------
 
 The partition clock pin is at the middle of its back edge. Inside the
-partition a spine along the front band clocks the port registers, and the
-SRAM clock pins are hung on the register tree. The top drives the four
-partition clock pins with matched branches of about 430 um. Clock slew is at
-most 80 ps on every clock net at every corner.
+partition the tree builder's register tree clocks all flops and clock gates;
+the SRAM clock pins are taken off before it and hung on it afterwards, each
+through a buffer beside the SRAM, fed by a buffer of its own at the level of
+the tree buffer nearest the SRAM (``flow/common/sram_clocks.tcl`` and the
+ECO stage). The port registers must arrive within 50 ps of their mean. The
+front-band spine of the plan was not built: the tree builder's tree met the
+window once the SRAM feeds were separated (see ``runs/``).
+
+At the top the partitions' clock pins are taken off before the tree is
+built, so that the tree builder does not balance them together with the
+clock gates. Afterwards they get matched branches of their own
+(``flow/common/partition_clocks.tcl``): a trunk buffer beside the ``clk``
+port, an H-tree centre midway between the outer pins, and on each side a
+repeater and a leaf buffer between two partition pins, one partition step
+(220 um) apart. The top's registers are then balanced to the partitions'
+registers (DR-1): buffer stages at the root of the register tree, or in the
+partition trunk, bring the mean arrival at the top's flops to the arrival at
+the partition pins plus the partitions' mean insertion from their slow
+timing view, within half a stage (about 11 ps). Clock slew is at most 80 ps
+on every clock net at every corner.
 
 Power
 -----
@@ -1083,5 +1104,17 @@ enable and scan input tied low, connected to ``scan_en`` after the floorplan
 and stitched by
 placement, in separate chains for each clock domain, of at most about 1,000
 flops. No chain ends on the first stage of a synchronizer. The partition's
-chains leave on its back edge and reach their own top ports. In ``func``
-``scan_en`` and ``test_mode`` are held low.
+chains leave on its back edge and reach their own top ports. The top's own
+chain ports start beside the management pins and move along the top edge to
+the ends of their chains once these are stitched; after routing, the top's ECO
+stage moves any chain port that stands more than 50 um along its edge from
+its chain's end beside it. In ``func`` ``scan_en`` and ``test_mode`` are
+held low.
+
+RTL freeze
+==========
+
+The RTL under ``rtl/`` is frozen as of the revision that took both levels
+through routing and the whole sign-off run. A later RTL change needs a reason
+from a report, a review or a failing test, and names it in its commit
+message; the bench, mutant and coverage runs are repeated with it.

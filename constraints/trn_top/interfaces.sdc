@@ -30,11 +30,16 @@ set_output_delay {*}$mgmt_outside -max 2000 $management_outputs
 set_output_delay {*}$mgmt_outside -min 0 $management_outputs
 
 # RESETS
-# In test mode the reset ports bypass their synchronizers and drive the
-# logic directly, as a tester input with the scan ports' 300 ps outside.
-set_input_delay {*}$core_outside -max 300 [get_ports rst_n]
+# In test mode (the shift SDC sets trn_test_mode) the reset ports bypass
+# their synchronizers and drive the logic directly, as a tester input with
+# the scan ports' 300 ps outside. Otherwise each reset only feeds the first
+# stage of its synchronizer, asynchronously, and the bound below counts from
+# the pin: with the 300 ps and the tree's 570 ps of insertion at the top, the
+# bound left 100 ps for the wire from the pin.
+set reset_outside [expr {[info exists ::trn_test_mode] && $::trn_test_mode ? 300 : 0}]
+set_input_delay {*}$core_outside -max $reset_outside [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$mgmt_outside -max 300 [get_ports mgmt_rst_n]
+set_input_delay {*}$mgmt_outside -max $reset_outside [get_ports mgmt_rst_n]
 set_input_delay {*}$mgmt_outside -min 0 [get_ports mgmt_rst_n]
 
 # Otherwise each reset is asynchronous into the first stage of its own

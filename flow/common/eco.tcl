@@ -16,6 +16,9 @@
 # - scan_out ports driven straight by the chain's last flop, which the
 #   flow's port buffering, run before the chains were stitched, did not see:
 #   each gets a buffer beside its pin.
+# - a chain's scan port far along the edge from the flop at the chain's end
+#   (at the top, where the shift paths missed 1 ns by 220 ps): the port
+#   moves beside it.
 # - data nets over the 150 ps transition limit: repair_design with a limit
 #   of 120 ps, which leaves room for the difference between the router's
 #   estimate and extraction.
@@ -55,9 +58,14 @@ proc net_driver {net} {
   return ""
 }
 
+proc inst_place {inst} {
+  return "[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
+}
 set before_masters [dict create]
+set before_places [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  dict set before_places [$inst getName] [inst_place $inst]
 }
 
 remove_fillers
@@ -118,6 +126,115 @@ dict for {feed_name buffers} $groups {
   $new_buffer setPlacementStatus PLACED
   utl::info FLW 931 "SRAM feed $index: $count SRAM clock buffers off $feed_name ($others other loads), fed from [$parent getName]"
   incr index
+  incr edits
+}
+
+# SCAN PORTS BESIDE THEIR CHAINS
+# A chain's port more than 50 um along the edge from the flop at its end
+# moves to the edge point nearest that flop, and its old wire and buffers
+# give way to one buffer beside the new pin. At the top the floorplan put
+# the top's own chain ports beside the management pins, up to 400 um from
+# the chains' ends, and the shift paths through them missed 1 ns by 220 ps.
+source flow/common/floorplan_util.tcl
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set buffers {}
+  set end ""
+  if {[string match scan_in* $name]} {
+    set net $port_net
+    while {1} {
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {![is_buffer $inst]} {
+        set end [lindex $loads 0]
+        break
+      }
+      lappend buffers $inst
+      set net [[$inst findITerm Y] getNet]
+    }
+  } else {
+    set net $port_net
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_buffer $driver]} {
+        if {$driver ne ""} {
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set end $iterm
+            }
+          }
+        }
+        break
+      }
+      lappend buffers $driver
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$end eq "" || [[[$end getInst] getMaster] isBlock]} {
+    continue
+  }
+  # Only where the ports follow their chains (SCAN_PORTS_FOLLOW, the top):
+  # a partition's pins stay where its abstract and the top's floorplan have
+  # them
+  if {![info exists ::env(SCAN_PORTS_FOLLOW)] || !$::env(SCAN_PORTS_FOLLOW)} {
+    continue
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  lassign [[$end getInst] getLocation] end_x end_y
+  if {abs($end_x - $port_x) <= 50 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  # The old buffers and their output nets go; one buffer beside the moved
+  # pin joins the port to the chain's end. A scan output keeps the last
+  # flop's own net, which also carries its functional loads.
+  set end_net [$end getNet]
+  if {[string match scan_in* $name]} {
+    $end disconnect
+  } else {
+    $bterm disconnect
+  }
+  foreach buffer $buffers {
+    set output_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output_net ne "NULL" && $output_net ne $end_net && [llength [$output_net getITerms]] == 0
+        && [llength [$output_net getBTerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+  }
+  if {[string match scan_in* $name] && $end_net ne $port_net && [llength [$end_net getITerms]] == 0} {
+    odb::dbNet_destroy $end_net
+  }
+  move_edge_pin $bterm $end_x
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {min(max([$pin_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$port_master getHeight])}]
+  set suffix [string map {[ "" ] ""} [string range $name 5 end]]
+  set buffer [odb::dbInst_create $block $port_master scan_port_buffer_$suffix]
+  set new_net [odb::dbNet_create $block scan_port_net_$suffix]
+  if {[string match scan_in* $name]} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $new_net
+    $end connect $new_net
+  } else {
+    [$buffer findITerm A] connect $end_net
+    [$buffer findITerm Y] connect $new_net
+    $bterm connect $new_net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 937 "$name moved [format %.1f [expr {($pin_x - $port_x) / double([$block getDbUnitsPerMicron])}]] um to its chain's end [[$end getInst] getName]; [llength $buffers] buffers removed"
   incr edits
 }
 
@@ -187,26 +304,121 @@ foreach inst $moved {
 check_placement -verbose
 
 # ROUTING
+# Nets whose pins changed or moved lose their wires, and so do the signal
+# nets of every cell within 1 um of a new, resized or moved cell: a first
+# run stopped with a pin left without an access point (DRT-1231) beside a
+# new hold buffer. Should the router still stop so, the nets of that pin's
+# cell and its neighbours lose their wires too, and it runs again.
+proc destroy_net_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+proc neighbour_nets {block insts margin} {
+  # Cells by 10 um bins
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins "$bx,$by" $inst
+      }
+    }
+  }
+  set nets [dict create]
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx,$by"]} {
+          continue
+        }
+        foreach other [dict get $bins "$bx,$by"] {
+          if {[[$other getMaster] isBlock]} {
+            continue
+          }
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 set pins_after [net_pins $block]
 set rerouted 0
 dict for {name list} $pins_after {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} {
     continue
   }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+  incr rerouted [destroy_net_wire [$block findNet $name]]
 }
-utl::info FLW 934 "$rerouted nets to route again"
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [inst_place $inst]} {
+    lappend changed $inst
+  }
+}
+set margin [$block getDbUnitsPerMicron]
+set neighbours 0
+foreach net [neighbour_nets $block $changed $margin] {
+  incr neighbours [destroy_net_wire $net]
+}
+utl::info FLW 934 "$rerouted nets with changed pins and $neighbours nets beside [llength $changed] new, resized or moved cells to route again"
 global_route -end_incremental
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(OR_SEED)]} {
   lappend drt_args -or_seed $::env(OR_SEED)
 }
-detailed_route {*}$drt_args
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route {*}$drt_args} message]} {
+    break
+  }
+  # The error carries only its code; the pin is named in the log
+  set pin_name ""
+  if {$attempt < 3 && [string match *DRT-1231* $message]} {
+    set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
+    set log [open $::env(LOG_DIR)/$stem.log]
+    foreach line [split [read $log] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+    }
+    close $log
+  }
+  if {$pin_name eq ""} {
+    error $message
+  }
+  set pin_name [string map {"\\" ""} $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  global_route -start_incremental
+  set count 0
+  foreach net [neighbour_nets $block [list $inst] [expr {3 * $margin}]] {
+    incr count [destroy_net_wire $net]
+  }
+  utl::warn FLW 938 "Routing stopped at $pin_name without access; $count nets around [$inst getName] routed again"
+  global_route -end_incremental
+}
 set violations [detailed_route_num_drvs]
 if {$violations != 0} {
   utl::error FLW 935 "ECO routing left $violations violations"

@@ -68,3 +68,37 @@ proc group_index {name} {
   }
   return $index
 }
+
+# An x (dbu) at or right of x where no other pin on the layer stands within
+# 1 um, in steps of 2 um
+proc free_edge_x {bterm layer x} {
+  set block [ord::get_db_block]
+  set um [$block getDbUnitsPerMicron]
+  while {1} {
+    set taken 0
+    foreach other [$block getBTerms] {
+      if {$other eq $bterm} {
+        continue
+      }
+      foreach bpin [$other getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] eq $layer && abs(([$box xMin] + [$box xMax]) / 2 - $x) < $um} {
+            set taken 1
+          }
+        }
+      }
+    }
+    if {!$taken} {
+      return $x
+    }
+    set x [expr {$x + 2 * $um}]
+  }
+}
+
+# Move a pin along its edge of the die to the free track nearest x (dbu)
+proc move_edge_pin {bterm x} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  set x [free_edge_x $bterm $layer $x]
+  place_edge_pin [$bterm getName] $layer [to_um $x] [expr {[$box yMin] > 0}]
+}

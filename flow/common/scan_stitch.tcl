@@ -3,6 +3,7 @@
 # number of chains, for example "clk 40 4 mgmt_clk 44 1". The flops of a
 # domain are cut into vertical slabs of equal count, one chain a slab, and
 # each slab is walked in rows from the back edge down.
+source flow/common/floorplan_util.tcl
 set block [ord::get_db_block]
 set row_pitch 2.16
 set sync_first_stage {*sync*.stage\[0\]*}
@@ -140,6 +141,13 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       $out_bterm disconnect
     }
     $out_bterm connect $previous
+
+    # With SCAN_PORTS_FOLLOW, the chain's ports move along their edge to the
+    # points nearest its first and last flop
+    if {[info exists ::env(SCAN_PORTS_FOLLOW)] && $::env(SCAN_PORTS_FOLLOW)} {
+      move_edge_pin [$block findBTerm "scan_in\[$port\]"] [lindex [[lindex $order 0] getLocation] 0]
+      move_edge_pin $out_bterm [lindex [[lindex $order end] getLocation] 0]
+    }
     lappend chain_report "chain $port $clock [llength $order] flops"
   }
 }

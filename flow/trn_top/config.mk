@@ -42,6 +42,10 @@ export MACRO_ROWS_HALO_Y = 2
 # PLACEMENT
 export POST_GLOBAL_PLACE_TCL = flow/common/post_global_place.tcl
 export SCAN_CHAINS = clk 40 5 mgmt_clk 45 1
+# The top's own chain ports move along the top edge to their chains' ends:
+# beside the management pins they stood up to 400 um from them, and the
+# shift paths missed 1 ns by 220 ps after the tree
+export SCAN_PORTS_FOLLOW = 1
 export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.60

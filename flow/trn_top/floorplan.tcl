@@ -34,9 +34,16 @@ set count [dict size $partitions]
 set step [expr {floor(($partition_width + 10.0) / $grid) * $grid}]
 set gap [expr {$step - $partition_width}]
 set margin [expr {round(($width - $count * $partition_width - ($count - 1) * $gap) / 2 / $grid) * $grid}]
+# The partitions stand above a strip of four rows, which holds the buffers
+# of the PHY ports straight below their pins, and the 2 um row halo above
+# it (eight rows): on the core's bottom edge the buffers had no room and
+# were placed in the channels, and global routing overflowed under the
+# partitions.
+set row_height [to_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set partition_y [expr {$core_bottom + 12 * $row_height}]
 dict for {channel inst} $partitions {
   set x [expr {$margin + $channel * $step}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0
 }
 
 # PHY PINS
