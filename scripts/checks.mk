@@ -6,8 +6,10 @@
 # without parasitics.
 CHECKS_DIR ?= build/checks_sta
 CHECKS_STAGE ?= final
-# Routed results come from the variant that the ECO writes
-CHECKS_VARIANT ?= $(if $(filter final,$(CHECKS_STAGE)),eco,base)
+CHECKS_VARIANT ?= base
+# Routed results of each level come from the variant that its ECO writes
+CHECKS_TOP_FINAL ?= eco
+CHECKS_CHANNEL_FINAL ?= eco
 CHECKS_THREADS ?= 4
 CHECKS_MODES ?= func shift
 CHECKS_CORNERS ?= slow fast
@@ -18,12 +20,13 @@ CHECKS_TIMEOUT ?= 3600
 checks_results = build/$(1)/results/asap7/$(1)/$(CHECKS_VARIANT)
 
 ifeq ($(CHECKS_STAGE),final)
-CHECKS_TOP_ODB ?= $(call checks_results,trn_top)/6_final.odb
-CHECKS_CHANNEL_ODB ?= $(call checks_results,trn_channel)/6_final.odb
-CHECKS_TOP_NETLIST ?= $(call checks_results,trn_top)/6_final.v
-CHECKS_CHANNEL_NETLIST ?= $(call checks_results,trn_channel)/6_final.v
-CHECKS_TOP_SPEF ?= $(call checks_results,trn_top)/6_final.spef
-CHECKS_CHANNEL_SPEF ?= $(call checks_results,trn_channel)/6_final.spef
+final_results = build/$(1)/results/asap7/$(1)/$(2)
+CHECKS_TOP_ODB ?= $(call final_results,trn_top,$(CHECKS_TOP_FINAL))/6_final.odb
+CHECKS_CHANNEL_ODB ?= $(call final_results,trn_channel,$(CHECKS_CHANNEL_FINAL))/6_final.odb
+CHECKS_TOP_NETLIST ?= $(call final_results,trn_top,$(CHECKS_TOP_FINAL))/6_final.v
+CHECKS_CHANNEL_NETLIST ?= $(call final_results,trn_channel,$(CHECKS_CHANNEL_FINAL))/6_final.v
+CHECKS_TOP_SPEF ?= $(call final_results,trn_top,$(CHECKS_TOP_FINAL))/6_final.spef
+CHECKS_CHANNEL_SPEF ?= $(call final_results,trn_channel,$(CHECKS_CHANNEL_FINAL))/6_final.spef
 else ifeq ($(CHECKS_STAGE),placed)
 CHECKS_TOP_ODB ?= $(call checks_results,trn_top)/3_place.odb
 CHECKS_CHANNEL_ODB ?= $(call checks_results,trn_channel)/3_place.odb

@@ -10,8 +10,11 @@ CELL_VERILOG ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 SCAN_SHIFT = python3 scripts/scan_shift.py
 SIM_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# Stages after routing (6_*) come from the variant that the ECO writes
-sim_results = build/$(1)/results/asap7/$(1)/$(if $(filter 6_%,$(2)),eco,$(SIM_VARIANT))
+# Stages after routing (6_*) come from the variant that each level's ECO
+# writes
+SIM_TOP_FINAL ?= eco
+SIM_CHANNEL_FINAL ?= eco
+sim_results = build/$(1)/results/asap7/$(1)/$(if $(filter 6_%,$(2)),$(if $(filter trn_top,$(1)),$(SIM_TOP_FINAL),$(SIM_CHANNEL_FINAL)),$(SIM_VARIANT))
 CELL_MODELS = $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*.v) $(CELL_VERILOG)/empty.v \
   tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
 SIM_MODELS = tb/gate_flops.v $(CELL_MODELS)

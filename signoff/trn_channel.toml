@@ -1,10 +1,15 @@
 include = "signoff/trn_channel.limits.toml"
 design = "designs/trn_channel.json"
 
+# The routed layout comes from the ECO stage (variant eco); -D variant=base
+# judges the routed layout before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/trn_channel/results/asap7/trn_channel/base/1_2_yosys.v"
-odb = "build/trn_channel/results/asap7/trn_channel/eco/6_final.odb"
-gds = "build/trn_channel/results/asap7/trn_channel/eco/6_final.gds"
+odb = "build/trn_channel/results/asap7/trn_channel/$variant/6_final.odb"
+gds = "build/trn_channel/results/asap7/trn_channel/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

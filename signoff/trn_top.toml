@@ -1,10 +1,15 @@
 include = "signoff/trn_top.limits.toml"
 design = "designs/trn_top.json"
 
+# The routed layout comes from the ECO stage (variant eco); -D variant=base
+# judges the routed layout before it
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/trn_top/results/asap7/trn_top/base/1_2_yosys.v"
-odb = "build/trn_top/results/asap7/trn_top/eco/6_final.odb"
-gds = "build/trn_top/results/asap7/trn_top/eco/6_final.gds"
+odb = "build/trn_top/results/asap7/trn_top/$variant/6_final.odb"
+gds = "build/trn_top/results/asap7/trn_top/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -297,6 +297,25 @@ foreach inst [$block getInsts] {
     lappend moved $inst
   }
 }
+# New and resized cells keep a site free on each side: abutting an old cell,
+# a new one left the old cell's pin without an access point for the router
+# (DRT-1231, twice on the same flop input)
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    dict set free [$inst getName] 1
+  }
+}
+set free_cells {}
+foreach cell [get_cells *] {
+  if {[dict exists $free [get_full_name $cell]]} {
+    lappend free_cells $cell
+  }
+}
+utl::info FLW 939 "[llength $free_cells] of [dict size $free] new or resized cells padded"
+if {[llength $free_cells]} {
+  set_placement_padding -instances $free_cells -left 1 -right 1
+}
 detailed_placement
 foreach inst $moved {
   $inst setPlacementStatus PLACED
@@ -406,8 +425,12 @@ for {set attempt 1} {1} {incr attempt} {
   if {$pin_name eq ""} {
     error $message
   }
-  set pin_name [string map {"\\" ""} $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  # The database keeps the escaped name; the plain one is tried too
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {"\\" ""} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error $message
   }

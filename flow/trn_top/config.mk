@@ -13,6 +13,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 CHANNEL_VIEWS ?= $(CURDIR)/build/trn_channel/views/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHANNEL_VIEWS)/trn_channel.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_slow.lib
+# The partition's layout, after its ECO, goes into the top's GDS
+CHANNEL_GDS ?= $(CURDIR)/build/trn_channel/results/asap7/trn_channel/eco/6_final.gds
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
 
 # CORNERS
 # The SRAM has a typical view only, which stands in at both corners.

@@ -78,7 +78,14 @@ place_pin_row [concat [port_names {cmd_*}] {clk rst_n} [port_names {phy_reg_*}]]
 set middle [expr {$width / 2}]
 place_pin_row [concat {mgmt_clk mgmt_rst_n} [port_names {mgmt_req_* mgmt_rsp_*}]] \
   [expr {$middle - 20.0}] [expr {$middle + 20.0}] 1
-place_pin_row [concat {scan_en test_mode} [port_names {scan_in\[4?\] scan_out\[4?\]}]] \
+# The top's own chains' ports are named one by one: as list elements the
+# patterns scan_in\[4?\] lost their backslashes and matched nothing, and the
+# pin placer put these ports on the bottom edge.
+set top_scan_ports {}
+for {set chain 40} {$chain < 46} {incr chain} {
+  lappend top_scan_ports scan_in\[$chain\] scan_out\[$chain\]
+}
+place_pin_row [concat {scan_en test_mode} $top_scan_ports] \
   [expr {$middle + 25.0}] [expr {$middle + 35.0}] 1
 dict for {channel inst} $partitions {
   set names {}

@@ -48,6 +48,12 @@ minutes), coverage and the partition flow through global placement (about
 
 What is open stands in `signoff/pending` with its figure.
 
+## RTL freeze
+
+The RTL under `rtl/` is frozen (specification, RTL freeze). A later RTL
+change needs a reason from a report, a review or a failing test, named in its
+commit message, and repeats the bench, mutant and coverage runs.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -81,7 +87,8 @@ OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
 | `make trn_channel-place`, `make trn_top-place` | flow of a level through placement, into `build/LEVEL/` |
 | `make early` | `signoff run --early` on the placed partition and the synthesized top |
 | `make coverage` | `signoff run --only coverage` on both levels |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset); fails if any fails |
+| `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
+| `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines); everything in it is rebuilt by `make`.
