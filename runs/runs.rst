@@ -4,8 +4,8 @@ Table of runs
 
 One row per run that decided something. WNS and TNS are setup at the slow
 corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps uncertainty, ideal
-clocks before the tree; hold, overflow and DRC need the clock tree and
-routing, which no run has reached yet. Cells and area are standard cells
+clocks before the tree and propagated clocks after it; hold, overflow and
+DRC are given where the run reached the tree and routing. Cells and area are standard cells
 without fill or taps, SRAMs aside.
 
 .. list-table::
@@ -99,3 +99,36 @@ without fill or taps, SRAMs aside.
      - 94,837 with SRAMs and partitions, 48%
      - 17,506 at synthesis
      - placement.rst
+   * - sign-off run 1 (whole)
+     - trn_channel
+     - routed, before the ECO
+     - +93.4
+     - 0
+     - +7.5
+     - n/a
+     - drc passes
+     - 22,050 die
+     - 36,044 routed
+     - channel_signoff.rst
+   * - tree run 1, trial global route
+     - trn_top
+     - global route (trial)
+     - -220 after the tree
+     - n/a
+     - n/a
+     - 978,432
+     - not run
+     - 202,500 die
+     - n/a
+     - top_routed.rst
+   * - floorplan with PHY buffer strip, tree, global route
+     - trn_top
+     - global route
+     - -90.5 (scan_en, flow only)
+     - n/a
+     - -34 after the tree
+     - 0
+     - not run
+     - 202,500 die
+     - n/a
+     - top_routed.rst

@@ -5,6 +5,7 @@ design = "designs/trn_top.json"
 # judges the routed layout before it
 [vars]
 variant = "eco"
+channel_variant = "eco"
 
 [files]
 synth = "build/trn_top/results/asap7/trn_top/base/1_2_yosys.v"
@@ -91,5 +92,5 @@ reason = "asynchronous reset pins into trn_reset_sync"
 [[macro]]
 name = "trn_channel"
 lef = "build/trn_channel/views/base/trn_channel.lef"
-gds = "build/trn_channel/results/asap7/trn_channel/eco/6_final.gds"
+gds = "build/trn_channel/results/asap7/trn_channel/$channel_variant/6_final.gds"
 lib = { slow = "build/trn_channel/views/base/trn_channel_slow.lib", fast = "build/trn_channel/views/base/trn_channel_fast.lib", typical = "build/trn_channel/views/base/trn_channel_typical.lib" }

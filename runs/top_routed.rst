@@ -1,0 +1,64 @@
+=====================================
+trn_top: clock tree and routing
+=====================================
+
+All runs on 8 threads, variant ``base``, with the partition views written
+from the routed partition before its ECO (``build/trn_channel/views/base``).
+
+Run 1: stock tree builder, first trial global route
+====================================================
+
+The placement of the previous revision, tree built by the stock flow with
+the partitions' Liberty insertion (``trn_top-orfs-cts``), then a trial global
+route (``global_route -allow_congestion``, 3 congestion iterations).
+
+- Tree: the tree builder put the four partitions and the 33 clock gates on
+  one macro tree and balanced both against the partitions' insertion. Top
+  flops arrived between 750 and 950 ps at SS (placement parasitics), the
+  partition pins at 442 to 492 ps; clock-gate enables missed setup by up to
+  612 ps. Worst setup after repair -220 ps (a shift path from ``scan_in[44]``
+  at the bottom-left corner).
+- Global route: total overflow 978,432 (M2 443,832, M4 226,586), usage 11%,
+  1,100,224 um of wire. The congestion report put the overflow under the
+  partitions and along the bottom edge, on ``phy_*`` nets and their port
+  buffers: with the partitions on the core's edge, the 4,608 PHY port
+  buffers had no room below them and were placed in the channels.
+
+Decisions: partition clock pins off the tree and a matched H-tree of their
+own (``flow/common/partition_clocks.tcl``); the partitions stand on a strip
+of four rows for the PHY port buffers (``flow/trn_top/floorplan.tcl``); the
+reset bound counts from the pin in mission mode; scan ports follow their
+chains.
+
+Run 2: new floorplan, placement, tree, global route
+====================================================
+
+``make -f flow/flow.mk trn_top-orfs-cts``, then the global-route step alone
+(``do-5_1_grt``). In this run the top's own chain ports (40 to 45) had been
+placed by the pin placer on the bottom edge, because the floorplan's name
+pattern for them matched nothing (fixed in ``flow/trn_top/floorplan.tcl``
+after this run); the stitch step moved them along the bottom edge to the
+x of their chains' first flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - scan stitch
+     - 5 chains of 804 or 805 flops on ``clk``, 673 on ``mgmt_clk``
+   * - partition branches and balance (slow corner, placement parasitics,
+       M5 clock wires)
+     - partition pins 321.5 ps, partition insertion 240.3 ps (slow view),
+       top flops 566.7 ps: the top's flops 4.9 ps early after two stages at
+       the root of the register tree
+   * - repair after the tree
+     - setup: worst -82.7 ps on ``u_channel0/scan_en`` (a flow-only path:
+       sign-off holds ``scan_en`` by case analysis); 330 hold buffers, hold
+       -34 ps left on a scan input
+   * - global route
+     - no overflow, 3.5% usage (M2 8.0%, M3 4.3%, M4 4.0%), 367,201 um of
+       wire; setup repair left only ``scan_en`` (-90.5 ps); 5,973 hold
+       buffers, mostly on ``phy_rdata`` into the partitions at the fast
+       corner; legalizing them moved the placement by 19% of its wire
+       length (HPWL)

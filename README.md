@@ -11,11 +11,13 @@ SRAMs, management, sequencer, centering).
 ![trn_channel routed](runs/trn_channel_routed.png)
 
 The design is **not signed off**. This revision holds the specification, the
-full RTL at `NUM_SOURCES = 3`, the reference model and a testbench that
-passes all its runs and the mutant bars, the constraints by mode, the
-partition routed to GDS with scan chains and a clock tree, and the top placed.
-The top's clock tree and routing and the whole sign-off run are the next
-step.
+full RTL at `NUM_SOURCES = 3` (frozen), the reference model and a testbench
+that passes all its runs and the mutant bars, the constraints by mode, the
+partition routed to GDS and judged by a whole sign-off run (which fails on
+port-register skew, transition and two scan outputs), an ECO stage for those
+failures, and the top placed on a new floorplan with its clock tree and a
+global route without overflow. The top's detailed routing and its sign-off
+run are the next step; `signoff/pending` lists what is open.
 
 ## Targets and results
 
@@ -35,10 +37,13 @@ table of runs and a record of each.
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 | `make mutants` |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
-| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | not judged yet (needs the clock tree and routing) | |
-| IR drop | 1% partition, 2% top | not judged yet (needs routing) | |
+| Whole sign-off run, partition | SIGNOFF PASS | FAIL on the routed partition before its ECO: 24 groups pass (slack, corners, drc, lvs, equiv, power, grid, routing, crossings, bench, mutants, coverage ...); fail structure (bit 31 of the register bus, now under `[[allow]]`), clocks (port-register skew 57.4 ps at SS, limit 50), electrical (46 pins over 150 ps at SS, two unbuffered scan outputs), record | runs/channel_signoff.rst |
+| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +7.5 ps with 5 ps; transition 218 ps worst at SS before its ECO | runs/channel_signoff.rst |
+| IR drop | 1% partition, 2% top | partition passes the sign-off grid and power groups; top not yet routed | runs/channel_signoff.rst |
 | Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 8.4% and 11.6% | runs/channel_routed.rst |
-| Clock slew | 80 ps | not judged yet | |
+| Clock slew | 80 ps | partition passes the sign-off clocks group's slew items; top not judged | runs/channel_signoff.rst |
+| Top global route | no overflow | trial route of the old floorplan: 978,432 overflow under the partitions; new floorplan with a PHY port buffer strip: no overflow, 3.5% usage | runs/top_routed.rst |
+| Top clock balance (DR-1) | top flops at the partitions' register arrival | 4.9 ps apart after the tree (placement parasitics, slow corner) | runs/top_routed.rst |
 
 Figures are from the runs of the commit that added this table; placement
 figures are before the clock tree, so hold and slew are not yet meaningful.
