@@ -1060,8 +1060,10 @@ the SRAM clock pins are taken off before it and hung on it afterwards, each
 through a buffer beside the SRAM, fed by a buffer of its own at the level of
 the tree buffer nearest the SRAM (``flow/common/sram_clocks.tcl`` and the
 ECO stage). The port registers must arrive within 50 ps of their mean. The
-front-band spine of the plan was not built: the tree builder's tree met the
-window once the SRAM feeds were separated (see ``runs/``).
+front-band spine of the plan was not built. The routed partition missed the
+window by 7.4 ps at SS, with the map port registers behind a tree net that
+five SRAM clock buffers also loaded; the ECO stage gives those buffers a feed
+of their own, and has not yet been judged (``runs/channel_signoff.rst``).
 
 At the top the partitions' clock pins are taken off before the tree is
 built, so that the tree builder does not balance them together with the

@@ -54,3 +54,30 @@ Causes, read from the reports and the database
 
 The ECO stage ``flow/common/eco.tcl`` (variant ``eco``) mends the first
 three on the routed database.
+
+ECO stage on the partition (variant ``eco``), first runs
+========================================================
+
+``make -f flow/flow.mk build/trn_channel/results/asap7/trn_channel/eco/6_final.gds``
+(6 threads), log ``logs/.../eco/6_0_eco.log``.
+
+- Edits: SRAM feeds 0 (5 SRAM clock buffers off ``clknet_3_6__leaf_clk_regs``)
+  and 1 (4 off ``clknet_3_2__leaf_clk_regs``); ``scan_out[3]`` and
+  ``scan_out[7]`` buffered; repair at 120 ps found 121 slew violations
+  (145 buffers in 118 nets, 46 cells resized); 151 hold buffers.
+- Routing, first run: the router stopped 14 minutes into its first pass on
+  ``u_regs.g_group[7].g_lane[2].source[0]``'s D pin without an access point
+  (DRT-1231). Second run, with the signal nets of cells beside new cells
+  also rerouted (409 plus 7,269 nets): the same pin stopped it again.
+  Third run, with one free site beside each new or resized cell and a retry
+  that reroutes the nets within 3 um of the stopped pin (276 nets): the
+  retry passed that pin, but the router then held 7,148 violations
+  unchanged from its 4th to its 64th iteration and was stopped. The ECO
+  variant has no routed database yet, and its repairs are not judged.
+- To read next: the router's violation report of such a run (which rules,
+  where), and whether rerouting the neighbours (7,300 nets) rather than
+  only the changed ones (409) caused the jam.
+
+In this run the SRAM feed nets carried their buffers' names, which makes the
+written Verilog declare one name twice; the stage now names them
+``sram_clock_feed_N_net`` and renames any net that has an instance's name.

@@ -62,3 +62,11 @@ x of their chains' first flops.
        buffers, mostly on ``phy_rdata`` into the partitions at the fast
        corner; legalizing them moved the placement by 19% of its wire
        length (HPWL)
+
+After the hold repair, the global-route step's incremental reroute
+(``global_route -end_incremental``) ran for more than 60 minutes at 1.5
+cores without ending, and was stopped at the end of the session; the top
+has no routed database yet. The 5,973 hold buffers on ``phy_rdata`` were
+legalized into the four-row strip and beyond (HPWL +19%). Hold at the
+partitions' ``phy_rdata`` pins at the fast corner is the cause to read
+next: the branches were balanced at the slow corner only.

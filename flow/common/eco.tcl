@@ -113,7 +113,7 @@ dict for {feed_name buffers} $groups {
   }
   set count [llength $buffers]
   set new_buffer [odb::dbInst_create $block $feed_master sram_clock_feed_$index]
-  set new_net [odb::dbNet_create $block sram_clock_feed_$index]
+  set new_net [odb::dbNet_create $block sram_clock_feed_${index}_net]
   $new_net setSigType CLOCK
   [$new_buffer findITerm A] connect $parent
   [$new_buffer findITerm Y] connect $new_net
@@ -264,6 +264,21 @@ foreach bterm [$block getBTerms] {
   incr edits
 }
 utl::info FLW 933 "$edits structural edits"
+
+# NAMES
+# A net named as an instance makes the written Verilog declare one name
+# twice, which Icarus refuses (the top's partition clock branches, until
+# flow/common/partition_clocks.tcl gave their nets a suffix)
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $instance_names [$net getName]]} {
+    utl::info FLW 947 "Net [$net getName] renamed [$net getName]_net"
+    $net rename "[$net getName]_net"
+  }
+}
 
 # REPAIR
 # Extracted parasitics of the routed database at both corners; the new nets

@@ -20,8 +20,10 @@ set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set um [$block getDbUnitsPerMicron]
 
 proc partition_clock_buffer {block master name input x y} {
+  # The net takes a suffix: a net named as an instance makes the written
+  # Verilog declare one name twice
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net

@@ -16,8 +16,11 @@ that passes all its runs and the mutant bars, the constraints by mode, the
 partition routed to GDS and judged by a whole sign-off run (which fails on
 port-register skew, transition and two scan outputs), an ECO stage for those
 failures, and the top placed on a new floorplan with its clock tree and a
-global route without overflow. The top's detailed routing and its sign-off
-run are the next step; `signoff/pending` lists what is open.
+global route without overflow. The partition's ECO did not route to the
+end (7,148 router violations held for 60 iterations), and the top's global
+route step did not finish its reroute after hold repair; the top's detailed
+routing and its sign-off run are the next step. `signoff/pending` lists
+what is open, and `runs/` records each run.
 
 ## Targets and results
 
@@ -43,6 +46,7 @@ table of runs and a record of each.
 | Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 8.4% and 11.6% | runs/channel_routed.rst |
 | Clock slew | 80 ps | partition passes the sign-off clocks group's slew items; top not judged | runs/channel_signoff.rst |
 | Top global route | no overflow | trial route of the old floorplan: 978,432 overflow under the partitions; new floorplan with a PHY port buffer strip: no overflow, 3.5% usage | runs/top_routed.rst |
+| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew | partition: scan shift pass (10 chains), layout figures pass (hold buffers 8.99%, SLVT 11.51%, utilization 54.4%); four-state reset pass on the synthesized netlists and RTL; top scan shift fails to compile (net and instance share names, fixed in the flow, not rerun); flat timing and clock slew not run (no routed top) | runs/project_checks.rst |
 | Top clock balance (DR-1) | top flops at the partitions' register arrival | 4.9 ps apart after the tree (placement parasitics, slow corner) | runs/top_routed.rst |
 
 Figures are from the runs of the commit that added this table; placement
