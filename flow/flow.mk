@@ -58,8 +58,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 # ECO
 # The last violations of a routed level are mended by a scripted stage,
 # flow/common/eco.tcl, in the variant eco: it starts from a copy of the
-# routed database of the variant base and ends in the flow's own final
-# report and GDS steps, which write 6_final.* of the variant eco.
+# routed database of the variant base, mends it on that database's
+# extracted parasitics, and hands the placement to the flow's own routing,
+# fill, final report and GDS steps, which write 6_final.* of the variant
+# eco.
 ECO_VARIANT = eco
 results_of = build/$(1)/results/asap7/$(1)/$(2)
 
@@ -74,11 +76,12 @@ $$(call results_of,$(1),$$(ECO_VARIANT))/6_final.gds: $$(call results,$(1))/6_fi
 	cp $$(call results,$(1))/6_final.odb $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.odb
 	cp $$(call results,$(1))/6_final.sdc $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.sdc
 	cp $$(call results,$(1))/6_final.spef $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.spef
-	rm -f $$(call results_of,$(1),$$(ECO_VARIANT))/6_1_fill.odb
+	rm -f $$(call results_of,$(1),$$(ECO_VARIANT))/4_cts.odb
 	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) RUN_SCRIPT=flow/common/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $$(call results_of,$(1),$$(ECO_VARIANT))/6_1_fill.odb
-	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) do-6_report do-gds
+	test -s $$(call results_of,$(1),$$(ECO_VARIANT))/4_cts.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) \
+	  do-route do-finish do-gds
 	test -s $$@
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))

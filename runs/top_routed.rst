@@ -70,3 +70,45 @@ has no routed database yet. The 5,973 hold buffers on ``phy_rdata`` were
 legalized into the four-row strip and beyond (HPWL +19%). Hold at the
 partitions' ``phy_rdata`` pins at the fast corner is the cause to read
 next: the branches were balanced at the slow corner only.
+
+Run 3: hold at the partition inputs after global routing (probe)
+=================================================================
+
+A probe on run 2's ``4_cts.odb`` (OpenROAD session at 4 threads: placement
+estimate with M5 clock wires, then ``global_route`` and
+``estimate_parasitics -global_routing``), reading the hold paths at the
+fast corner into the partitions' inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - ``u_channel1/clk`` arrival, fast
+     - worst hold into a partition, fast
+     - hold violations into the partitions, fast
+   * - placement estimate
+     - 230.6 ps (``u_channel0``)
+     - +15.0 ps (``phy_rdata[274]``)
+     - 0
+   * - global routing
+     - 275.1 ps
+     - -16.6 ps (``cfg_wdata[22]`` from ``g_boundary[1]``)
+     - 1,366
+
+Excerpt of the worst path's capture side after global routing::
+
+   3.29    3.29 ^ clk (in)
+  17.81   21.10 ^ partition_clock_trunk/Y (BUFx12_ASAP7_75t_L)
+  54.11   75.21 ^ partition_clock_centre/Y (BUFx12_ASAP7_75t_L)
+  54.15  129.36 ^ partition_clock_repeat_left/Y (BUFx12_ASAP7_75t_L)
+  59.89  189.25 ^ partition_clock_leaf_left/Y (BUFx12_ASAP7_75t_L)
+  85.85  275.09 ^ u_channel1/clk (trn_channel)
+  87.17  367.26   library hold time
+
+The last stage is 86 ps: one leaf buffer between two partition pins drove
+110 um of wire to each pin's 10 fF. That wire's delay grew with the routed
+layers and vias, and the balance, made on the placement estimate, no
+longer held. The branches were rebuilt (``flow/common/partition_clocks.tcl``)
+with a repeater and a leaf buffer beside each pin, a split buffer between
+each pair and a repeater every 110 um on the trunk, so that no long wire
+ends on a 10 fF pin.

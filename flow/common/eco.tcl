@@ -1,8 +1,9 @@
 # ECO ON THE ROUTED DATABASE
 # Runs in the variant eco of a level, on a copy of the routed database of
-# the variant base (5_eco_source.odb and .sdc, copied by flow/flow.mk), and
-# writes 6_1_fill.odb and .sdc, from which the flow's final report and GDS
-# steps make 6_final.* of the variant.
+# the variant base (5_eco_source.odb, .sdc and .spef, copied by
+# flow/flow.mk), and writes the placed, unrouted 4_cts.odb and .sdc of the
+# variant, from which the flow's own routing, fill, report and GDS steps
+# make 6_final.* of the variant.
 #
 # What it mends, each found by the sign-off run of the routed partition
 # (runs/channel_signoff.rst):
@@ -23,31 +24,14 @@
 #   of 120 ps, which leaves room for the difference between the router's
 #   estimate and extraction.
 # Hold and setup are then repaired at both corners on the extracted
-# parasitics of the routed database, the cells that were there keep their places, and only nets
-# whose pins changed or moved are routed again.
+# parasitics of the routed database, the cells that were there keep their
+# places, and the level is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_source.odb 5_eco_source.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(TRN_SDC)
 set_propagated_clock [all_clocks]
-
-# Nets' pins and their places, to find the nets to route again
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set list {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
-    }
-    dict set pins [$net getName] [lsort $list]
-  }
-  return $pins
-}
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -58,20 +42,12 @@ proc net_driver {net} {
   return ""
 }
 
-proc inst_place {inst} {
-  return "[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
-}
 set before_masters [dict create]
-set before_places [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
-  dict set before_places [$inst getName] [inst_place $inst]
 }
 
 remove_fillers
-set pins_before [net_pins $block]
-source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
 
 set feed_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
@@ -338,136 +314,25 @@ foreach inst $moved {
 check_placement -verbose
 
 # ROUTING
-# Nets whose pins changed or moved lose their wires, and so do the signal
-# nets of every cell within 1 um of a new, resized or moved cell: a first
-# run stopped with a pin left without an access point (DRT-1231) beside a
-# new hold buffer. Should the router still stop so, the nets of that pin's
-# cell and its neighbours lose their wires too, and it runs again.
-proc destroy_net_wire {net} {
+# Every signal net loses its wires and the flow's own global and detailed
+# routing steps route the level again from this placement. Two earlier
+# versions of this stage routed only the nets whose pins changed, and the
+# nets of cells beside the changed ones, around the kept wires: the first
+# stopped twice on a flop input without an access point (DRT-1231), the
+# second left 7,148 violations (shorts and end-of-line spacing on M2 to M4,
+# 949 of them against the supply rails) that 64 iterations did not lower.
+set stripped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    return 1
-  }
-  return 0
-}
-
-proc neighbour_nets {block insts margin} {
-  # Cells by 10 um bins
-  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
-  set bins [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-        dict lappend bins "$bx,$by" $inst
-      }
-    }
-  }
-  set nets [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-        if {![dict exists $bins "$bx,$by"]} {
-          continue
-        }
-        foreach other [dict get $bins "$bx,$by"] {
-          if {[[$other getMaster] isBlock]} {
-            continue
-          }
-          set obox [$other getBBox]
-          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-set pins_after [net_pins $block]
-set rerouted 0
-dict for {name list} $pins_after {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $list} {
-    continue
-  }
-  incr rerouted [destroy_net_wire [$block findNet $name]]
-}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before_places $name] || [dict get $before_places $name] ne [inst_place $inst]} {
-    lappend changed $inst
+    incr stripped
   }
 }
-set margin [$block getDbUnitsPerMicron]
-set neighbours 0
-foreach net [neighbour_nets $block $changed $margin] {
-  incr neighbours [destroy_net_wire $net]
-}
-utl::info FLW 934 "$rerouted nets with changed pins and $neighbours nets beside [llength $changed] new, resized or moved cells to route again"
-global_route -end_incremental
-set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(OR_SEED)]} {
-  lappend drt_args -or_seed $::env(OR_SEED)
-}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$drt_args} message]} {
-    break
-  }
-  # The error carries only its code; the pin is named in the log
-  set pin_name ""
-  if {$attempt < 3 && [string match *DRT-1231* $message]} {
-    set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "6_0_eco"}]
-    set log [open $::env(LOG_DIR)/$stem.log]
-    foreach line [split [read $log] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-    }
-    close $log
-  }
-  if {$pin_name eq ""} {
-    error $message
-  }
-  # The database keeps the escaped name; the plain one is tried too
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {"\\" ""} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error $message
-  }
-  global_route -start_incremental
-  set count 0
-  foreach net [neighbour_nets $block [list $inst] [expr {3 * $margin}]] {
-    incr count [destroy_net_wire $net]
-  }
-  utl::warn FLW 938 "Routing stopped at $pin_name without access; $count nets around [$inst getName] routed again"
-  global_route -end_incremental
-}
-set violations [detailed_route_num_drvs]
-if {$violations != 0} {
-  utl::error FLW 935 "ECO routing left $violations violations"
-}
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
-  utl::error FLW 936 "ECO routing left antenna violations"
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
+utl::info FLW 934 "$stripped signal nets unrouted for the flow's routing steps"
 global_connect
-check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -4,8 +4,9 @@
 # the tree before it (flow/common/pre_cts.tcl). They get a branch of their
 # own from the clock port: a trunk buffer beside the port, then an H-tree
 # whose centre lies midway between the outer pins, with a repeater and a
-# leaf buffer on each side, each leaf between two pins. The pins stand one
-# partition step apart, so the branches are matched by their geometry.
+# split buffer on each side, each split midway between two pins, and a
+# repeater and a leaf buffer beside each pin. The pins stand one partition
+# step apart, so the branches are matched by their geometry.
 # Then the top's registers are balanced to the partitions' (DR-1): the mean
 # arrival at the top's flops is brought to the arrival at the partition pins
 # plus the partitions' own mean insertion (from their slow timing view), by
@@ -84,7 +85,15 @@ set core [$block getCoreArea]
 set port_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
 
 # H-TREE
-# The buffers stand 1.5 um beyond the pins' edge, outside the partitions
+# The buffers stand 1.5 um beyond the pins' edge, outside the partitions.
+# Each partition pin has a leaf buffer of its own beside it, so that no
+# long wire ends on a pin: in the first version a leaf buffer between two
+# pins drove 110 um of wire to each of their 10 fF inputs, and after global
+# routing the pins were clocked 45 ps later at the fast corner than the
+# placement estimate that the balance below had used (runs/top_routed.rst,
+# run 3), which left 1,366 hold violations at the partitions' inputs.
+# Every branch has the same stages over the same lengths: trunk, centre,
+# repeater, split (midway between two pins), repeater, leaf.
 lassign [lindex $pins 0] x0 pin_y
 set x1 [lindex $pins 1 0]
 set x2 [lindex $pins 2 0]
@@ -94,16 +103,28 @@ set left_x [expr {($x0 + $x1) / 2}]
 set right_x [expr {($x2 + $x3) / 2}]
 set centre_x [expr {($left_x + $right_x) / 2}]
 set trunk [partition_clock_buffer $block $buffer_master partition_clock_trunk $root $port_x $port_y]
-set centre [partition_clock_buffer $block $buffer_master partition_clock_centre $trunk $centre_x $tree_y]
-set repeat_left [partition_clock_buffer $block $buffer_master partition_clock_repeat_left $centre [expr {($centre_x + $left_x) / 2}] $tree_y]
-set repeat_right [partition_clock_buffer $block $buffer_master partition_clock_repeat_right $centre [expr {($centre_x + $right_x) / 2}] $tree_y]
-set leaf_left [partition_clock_buffer $block $buffer_master partition_clock_leaf_left $repeat_left $left_x $tree_y]
-set leaf_right [partition_clock_buffer $block $buffer_master partition_clock_leaf_right $repeat_right $right_x $tree_y]
-foreach pin [lrange $pins 0 1] {
-  [lindex $pin 2] connect $leaf_left
+# The trunk's wire to the centre gets a repeater every 110 um
+set trunk_length [expr {abs($centre_x - $port_x) + abs($tree_y - $port_y)}]
+set trunk_repeaters [expr {int(ceil($trunk_length / (110.0 * $um))) - 1}]
+set feed $trunk
+for {set i 1} {$i <= $trunk_repeaters} {incr i} {
+  set fraction [expr {double($i) / ($trunk_repeaters + 1)}]
+  set feed [partition_clock_buffer $block $buffer_master partition_clock_trunk_repeat_$i $feed \
+    [expr {$port_x + ($centre_x - $port_x) * $fraction}] [expr {$port_y + ($tree_y - $port_y) * $fraction}]]
 }
-foreach pin [lrange $pins 2 3] {
-  [lindex $pin 2] connect $leaf_right
+set centre [partition_clock_buffer $block $buffer_master partition_clock_centre $feed $centre_x $tree_y]
+foreach side {left right} split_x [list $left_x $right_x] side_pins [list [lrange $pins 0 1] [lrange $pins 2 3]] {
+  set repeat [partition_clock_buffer $block $buffer_master partition_clock_repeat_$side $centre \
+    [expr {($centre_x + $split_x) / 2}] $tree_y]
+  set split [partition_clock_buffer $block $buffer_master partition_clock_split_$side $repeat $split_x $tree_y]
+  foreach pin $side_pins {
+    set pin_x [lindex $pin 0]
+    set index [lsearch -exact $pins $pin]
+    set leg [partition_clock_buffer $block $buffer_master partition_clock_leg_$index $split \
+      [expr {($split_x + $pin_x) / 2}] $tree_y]
+    set leaf [partition_clock_buffer $block $buffer_master partition_clock_leaf_$index $leg $pin_x $tree_y]
+    [lindex $pin 2] connect $leaf
+  }
 }
 estimate_parasitics -placement
 
