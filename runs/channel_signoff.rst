@@ -81,3 +81,51 @@ ECO stage on the partition (variant ``eco``), first runs
 In this run the SRAM feed nets carried their buffers' names, which makes the
 written Verilog declare one name twice; the stage now names them
 ``sram_clock_feed_N_net`` and renames any net that has an instance's name.
+
+The third run's violation report (``eco_route_drc.rpt``, 7,148 entries)
+named shorts (2,707), end-of-line keep-outs (2,623) and metal spacing
+(1,272), mostly on M2 to M4 and spread over the whole partition, 949 of
+them against the supply rails. The router's first pass over the whole
+design took 22 minutes, as long as a full route, so the kept wires did not
+spare it work either.
+
+ECO stage, run 4: a full route again, then the whole sign-off run
+==================================================================
+
+The stage now keeps its edits and repairs, unroutes every signal net and
+hands the placement (``4_cts.odb`` of the variant ``eco``) to the flow's
+own global route, detailed route, fill, report and GDS steps.
+``make -f flow/flow.mk build/trn_channel/results/asap7/trn_channel/eco/6_final.gds
+FLOW_CORES=8``.
+
+- Edits and repairs as in the runs above (SRAM feeds 0 and 1, two scan
+  outputs buffered, 145 buffers for slew at 120 ps, 151 hold buffers); the
+  global-route step's own repair then added 30 buffers for slew and 485
+  hold buffers on its parasitics.
+- Detailed route: 13,774 violations after the first iteration, 2,846 after
+  the second, 1 from about the 20th to the 57th; 1 h 50 min at 8 threads,
+  17.2 GB. The one left: M3 spacing between net ``_08881_`` and SRAM
+  ``g_group[4].u_map`` at (101.1, 61.6) um.
+
+``signoff run signoff/trn_channel.toml -j 6 --record`` (the ECO variant),
+29 minutes: **SIGNOFF FAIL**, 24 groups pass, among them slack (setup
++96.7 ps, hold +3.2 ps, 23,712 endpoints), corners, drc, lvs, equiv, ir,
+power (67.3 mW), gatesim, bench, mutants and coverage. Failed:
+
+- clocks: only the pending row for port-register skew, which no longer
+  fails (the SRAM feeds fixed it); the row is removed.
+- electrical: the pending row for the two flop-driven scan outputs no
+  longer fails (removed); transition: 3 pins over 150 ps, all scan
+  outputs: ``scan_out[2]`` 176.6 ps, ``scan_out[9]`` 161.9 ps,
+  ``scan_out[0]`` 161.6 ps at SS (46 pins before the ECO). An OpenROAD
+  session on the same database and parasitics gives the same three
+  figures, and its resizer leaves those wires as they are: each ends on a
+  port on the back edge, up to 190 um from the chain's last buffer.
+- routing: the router's one M3 spacing violation above.
+- record: only the pending row for the record, which this run wrote
+  (``runs/signoff.csv``); the row is removed.
+
+The stage then got repeaters for the scan outputs (up to 40 um apart,
+along the driver's row and up the free column between the SRAMs nearest
+the pins, 31 buffers on 8 ports); that run (run 5) is recorded in the
+README once it has routed and been judged.

@@ -132,3 +132,14 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - n/a
      - top_routed.rst
+   * - ECO run 4 (full reroute) and whole sign-off run
+     - trn_channel
+     - routed, GDS (variant eco)
+     - +96.7
+     - 0
+     - +3.2
+     - 0
+     - 1 (M3 spacing)
+     - 22,050 die
+     - n/a
+     - channel_signoff.rst

@@ -239,6 +239,108 @@ foreach bterm [$block getBTerms] {
   utl::info FLW 932 "[$bterm getName] buffered by [$buffer getName] (was driven by [$driver getName])"
   incr edits
 }
+# SCAN OUTPUT REPEATERS
+# A scan output's last buffer stands by the chain's end, in the logic
+# bands, up to 190 um from the port on the back edge, and the routed wire
+# alone gave the port 162 to 177 ps of transition at SS (limit 150;
+# runs/channel_signoff.rst, the first ECO run); the resizer leaves a wire
+# that ends on a port as it is. Such a port gets a chain of repeaters at
+# most 40 um apart, along the driver's row to the free column between the
+# SRAMs nearest the pin, up that column, and a last buffer beside the pin.
+proc free_column {block pin_x y_low y_high halo} {
+  set core [$block getCoreArea]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] < $y_low || [$box yMin] > $y_high} {
+      continue
+    }
+    lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  }
+  set gaps {}
+  set x [$core xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span from to
+    if {$from > $x} {
+      lappend gaps [list $x $from]
+    }
+    set x [expr {max($x, $to)}]
+  }
+  if {[$core xMax] > $x} {
+    lappend gaps [list $x [$core xMax]]
+  }
+  set best ""
+  set best_distance ""
+  # The spans carry the halo already: any gap left is free of macros
+  foreach gap $gaps {
+    lassign $gap from to
+    set column [expr {min(max($pin_x, $from), $to)}]
+    set distance [expr {abs($column - $pin_x)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $column
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set um [$block getDbUnitsPerMicron]
+set repeat_step [expr {40 * $um}]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set core [$block getCoreArea]
+  set pin_y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $repeat_step} {
+    continue
+  }
+  set column [free_column $block $pin_x [expr {min($driver_y, $pin_y)}] [expr {max($driver_y, $pin_y)}] [expr {3 * $um}]]
+  if {$column eq ""} {
+    utl::warn FLW 948 "[$bterm getName]: no free column to its pin; left as it is"
+    continue
+  }
+  # Path: along the driver's row to the column, up the column to the pin's row
+  set leg1 [expr {abs($column - $driver_x)}]
+  set leg2 [expr {abs($pin_y - $driver_y)}]
+  set length [expr {$leg1 + $leg2}]
+  set count [expr {max(1, int(ceil(double($length) / $repeat_step)))}]
+  set port_index [regsub -all {[^0-9]} [$bterm getName] ""]
+  $bterm disconnect
+  set feed $net
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {double($length) * $k / $count}]
+    if {$along <= $leg1} {
+      set x [expr {$driver_x + ($column > $driver_x ? 1 : -1) * $along}]
+      set y $driver_y
+    } else {
+      set x $column
+      set y [expr {$driver_y + ($pin_y > $driver_y ? 1 : -1) * ($along - $leg1)}]
+    }
+    set buffer [odb::dbInst_create $block $port_master scan_out_repeat_${port_index}_$k]
+    set out [odb::dbNet_create $block scan_out_repeat_${port_index}_${k}_net]
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $out
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set feed $out
+  }
+  $bterm connect $feed
+  utl::info FLW 949 "[$bterm getName]: $count repeaters over [format %.1f [expr {double($length) / $um}]] um from [$driver getName], up the column at x [format %.1f [expr {double($column) / $um}]] um"
+  incr edits
+}
+
 utl::info FLW 933 "$edits structural edits"
 
 # NAMES
