@@ -33,3 +33,57 @@ timing, clock slew and the top's layout figures were not run.
      - pass: hold buffers 8.99% of cell area (464.4 um2, 6,369 cells), SLVT
        4,201 of 36,506 cells (11.51%), utilization 54.43% of the 21,263 um2
        core; the top part failed, as the top's routed database is missing
+
+Run 2: all the project's checks on the routed data of both levels
+=================================================================
+
+``make project-checks CHECKS_TOP_FINAL=base SIM_TOP_FINAL=base``: the top's
+routed database of runs/top_routed.rst run 4 (its ECO stage not yet run)
+and the partition's routed database of its ECO run 4
+(runs/channel_signoff.rst). Flat timing and clock slew run four OpenSTA
+sessions (func and shift, SS and FF) on all netlists, with each partition
+copy's parasitics read by ``-path``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fail. All 2,304 ``phy_wdata`` bits meet their budgets (setup
+       slack 40.5 ps and more at SS, hold 98 ps and more). ``phy_rdata``
+       into ``u_channel0`` and ``u_channel1`` meets setup and hold;
+       into ``u_channel2`` and ``u_channel3`` hold fails on 8 and 6 bits at
+       SS (worst -12.4 ps) and 9 and 37 bits at FF (worst -3.5 ps). Port
+       registers: ``u_channel0`` and ``u_channel1`` within +-30 ps of the
+       mean, ``u_channel2`` and ``u_channel3`` 29 to 69 ps after it; spread
+       across the partitions 82.8 ps at SS and 68.1 ps at FF (limit
+       60 ps). Worst setup: func SS -15.0 ps (``phy_reg_valid``), shift SS
+       -34.5 ps (``rst_n`` to ``u_core_reset.u_sync.stage[0]``, 690 ps of
+       wire and buffers from the pin); worst hold -12.4 ps (func SS, the
+       ``phy_rdata`` bits above), -10.1 ps (func FF)
+   * - clock slew
+     - fail: ``clk`` 90 of 37,616 tree pins over 80 ps at SS (worst
+       128.5 ps at ``u_centering.candidate_group_first``), 48 at FF
+       (120.3 ps); ``mgmt_clk`` passes (74.5 ps at SS)
+   * - layout figures, partition
+     - pass: hold buffers 9.77% of cell area (510.8 um2, 7,005 cells),
+       SLVT 11.46%, utilization 54.72%
+   * - layout figures, top
+     - fail: hold buffers 10.28% of cell area (420.2 um2, 5,763 cells;
+       limit under 10%); SLVT 3.01% passes; the channels between the
+       partitions are 9.888 um (limit 10 um)
+   * - scan shift, partition
+     - pass: 10 chains, 641 bits in 584 cycles
+   * - scan shift, top
+     - pass: 46 chains (the top's 6 and each partition's 10 through the
+       top's ports), 25,490 flops on chains, 4,011 bits in 869 cycles for
+       each partition copy
+   * - four-state reset
+     - pass on the synthesized netlists and on the RTL
+
+The late right half of the partition clock H-tree (runs/top_routed.rst,
+run 4) is the cause of the port-register spread and of the ``phy_rdata``
+hold failures; the top's hold buffer share (10.28%) counts the buffers
+that the tree's repair and the global route's repair added for them and
+for the scan inputs.

@@ -112,3 +112,61 @@ longer held. The branches were rebuilt (``flow/common/partition_clocks.tcl``)
 with a repeater and a leaf buffer beside each pin, a split buffer between
 each pair and a repeater every 110 um on the trunk, so that no long wire
 ends on a 10 fF pin.
+
+Run 4: floorplan to GDS with the rebuilt partition branches
+============================================================
+
+ORFS steps of the variant ``base`` one after another (``place`` and
+``cts`` at 6 threads, then ``do-5_1_grt``, ``do-5_2_route`` at 7 threads,
+``do-finish do-gds``), with the partition views of its routed database.
+The top's GDS holds the partition's layout of its ECO run 4
+(runs/channel_signoff.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement
+     - global placement 33 minutes; the top's chain ports (40 to 45) on the
+       top edge by their chains' ends; 5 chains of 804 or 805 flops on
+       ``clk``, 673 on ``mgmt_clk``
+   * - partition branches and balance (slow corner, placement parasitics)
+     - partition pins 379.0 ps + partition insertion 240.3 ps, top flops
+       612.0 ps: +7.3 ps after three stages at the register root and one in
+       the partition trunk
+   * - repair after the tree
+     - setup: only ``u_channel*/scan_en`` (flow-only path) left, -99.6 ps;
+       649 hold buffers, worst hold -42.1 ps left on scan inputs
+   * - global route
+     - no overflow, 3.5% usage, 365,384 um; repair on its parasitics:
+       1,277 hold endpoints (worst -48.1 ps), 1,362 hold buffers (2,688
+       endpoints and 5,973 buffers in run 2); 27 minutes in all
+   * - detailed route
+     - 7,627, 1,230, 608, 30, 0 violations after its iterations; 1 h 35 min
+       at 7 threads, 19.7 GB; 315,369 um of wire
+   * - final report and GDS
+     - 31,765 cells; IR drop 0.45% (flow estimate); GDS with the four
+       partitions merged
+
+Clock arrival at the branch buffers, read on the routed database with its
+extracted parasitics (OpenROAD session, slow corner)::
+
+  partition_clock_centre        (437.6, 111.8)  135.1 ps
+  partition_clock_repeat_left   (327.7, 112.0)  189.3 ps   +54
+  partition_clock_split_left    (217.7, 111.8)  255.1 ps   +66
+  partition_clock_repeat_right  (547.6, 112.0)  210.9 ps   +76
+  partition_clock_split_right   (657.5, 111.8)  295.8 ps   +85
+  u_channel0/clk 353.2 ps, u_channel1/clk 346.4 ps,
+  u_channel2/clk 390.9 ps, u_channel3/clk 394.7 ps
+
+The two halves of the H-tree have the same buffers at the same distances,
+but the right half's two 110 um wires are 22 and 19 ps slower after
+routing than the left half's, so the two right partitions are clocked
+about 40 ps later. That difference is what the flat timing check fails on
+(runs/project_checks.rst): port register spread 82.8 ps at SS against
+60 ps, and hold on ``phy_rdata`` into ``u_channel2`` and ``u_channel3``.
+Not yet tried: shorter branch wires (a repeater every 55 um) so that the
+routed layers and detours weigh less, and the branch nets routed on M6
+and M7 only, and a balance of the halves on the routed parasitics in the
+ECO stage.

@@ -20,6 +20,15 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# Reserved fields of the PHY command and settings words are 0 by their
+# formats (specification, Burst requests and PHY settings word)
+[[allow]]
+what = "constant_output"
+names = ["cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]",
+  "phy_reg_data[11]", "phy_reg_data[12]", "phy_reg_data[13]", "phy_reg_data[14]", "phy_reg_data[15]",
+  "phy_reg_data[16]", "phy_reg_data[17]", "phy_reg_data[18]", "phy_reg_data[19]", "phy_reg_data[20]"]
+reason = "cmd_data[13:8] and phy_reg_data[20:11] are fields that the command and settings word formats fix at 0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/trn_top/func.sdc"]
