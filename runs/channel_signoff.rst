@@ -129,3 +129,26 @@ The stage then got repeaters for the scan outputs (up to 40 um apart,
 along the driver's row and up the free column between the SRAMs nearest
 the pins, 31 buffers on 8 ports); that run (run 5) is recorded in the
 README once it has routed and been judged.
+
+ECO stage, run 5: scan-output repeaters
+=======================================
+
+The same command with the repeaters (31 buffers on the 8 scan outputs
+whose last buffer stood more than 40 um from the pin, up the column at
+x 118.7 um). The global-route step's repair added 30 slew and 485 hold
+buffers as before. Detailed route: 13,904, 2,875, 2,185, 86, 15, 13, 12,
+12, 0 violations, 2 h 16 min at 8 threads while the top routed beside it.
+
+Whole sign-off run (``signoff run signoff/trn_channel.toml -j 6 --record``)
+on this variant, groups read as they ended:
+
+- electrical: the scan outputs pass; 2 pins over 150 ps at SS only,
+  ``_39765_/A1`` 154.9 ps and ``_39761_/Y`` 150.9 ps.
+- slack passes (36 of 36), lvs, grid, parasitics, corners, crossings pass.
+- structure fails: the written netlist shows each repeater chain as a loop
+  with two drivers on the port. The driver's net kept the port's name
+  (``scan_out[0]`` and so on), and in Verilog a net of the port's name is
+  the port, so the driver and the last repeater both drive it. The
+  database itself is connected as intended (lvs passes on the GDS). The
+  ECO stage now renames such a net before it joins the repeaters; that
+  run is not yet made.

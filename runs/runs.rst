@@ -143,3 +143,25 @@ without fill or taps, SRAMs aside.
      - 22,050 die
      - n/a
      - channel_signoff.rst
+   * - floorplan to GDS with rebuilt H-tree (run 4), whole sign-off run
+     - trn_top
+     - routed, GDS (variant base)
+     - -3.7 (sign-off, output)
+     - n/a
+     - -42.9 (sign-off, SS)
+     - 0
+     - 0 (router)
+     - 202,500 die
+     - 31,765
+     - top_routed.rst
+   * - ECO run 5 (scan-output repeaters), whole sign-off run
+     - trn_channel
+     - routed, GDS (variant eco)
+     - slack group passes
+     - 0
+     - slack group passes
+     - 0
+     - 0 (router)
+     - 22,050 die
+     - n/a
+     - channel_signoff.rst

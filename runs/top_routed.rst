@@ -170,3 +170,34 @@ Not yet tried: shorter branch wires (a repeater every 55 um) so that the
 routed layers and detours weigh less, and the branch nets routed on M6
 and M7 only, and a balance of the halves on the routed parasitics in the
 ECO stage.
+
+Whole sign-off run of the routed top (variant base)
+===================================================
+
+``signoff run signoff/trn_top.toml -j 6 --record -D variant=base
+-D channel_variant=eco4`` (``eco4``: a copy of the partition's GDS of its
+ECO run 4, which the top's GDS also holds; the partition's views are those
+of the same run). The top's ECO stage has not been run. Groups as they
+ended:
+
+- pass: lock, size, design, equiv, placement, bench (16 of 16),
+  parasitics, corners, power, grid, macros, gatesim, coverage, exceptions,
+  sdc.
+- structure: 16 constant outputs, the zero fields ``cmd_data[13:8]`` and
+  ``phy_reg_data[20:11]``; now under ``[[allow]]`` with that reason (a run
+  of the structure group alone then passes, 7 of 7).
+- electrical: 59 pins over 150 ps at SS, worst ``scan_out[40]`` 612.6 ps
+  and ``scan_out[41]`` 318.2 ps; ``scan_out[42]`` and ``scan_out[44]``
+  without a port buffer. These are the top's own chain ports, which the
+  ECO stage moves and buffers.
+- slack: hold into ``u_channel3`` ``phy_rdata`` -42.9 ps at SS (767 of
+  12,281 endpoints; 1,134 at FF, -24.7 ps); one output setup miss of
+  -3.7 ps (``phy_wdata[1835]`` from ``u_channel3``). Both follow the late
+  right half of the H-tree (run 4 above).
+- crossings: 1,066 crossings with no entry: the management FIFOs' Gray
+  pointers, reset indications and stored words between ``clk`` and
+  ``mgmt_clk``, and the partitions' constant ``cfg_rdata[31]``.
+- clocks: slew 122.6 ps at TT (limit 60 ps at that corner) on 2 of 4,694
+  clock pins (``u_centering.candidate_group_first``).
+- constrained: the 4 ``g_boundary[*].cfg_rdata[31]`` flops have no timed
+  input (the partition's constant output has no arc in its view).

@@ -180,6 +180,9 @@ foreach bterm [$block getBTerms] {
     $end disconnect
   } else {
     $bterm disconnect
+    if {[$end_net getName] eq $name} {
+      $end_net rename "scan_out_feed_[string map {[ "" ] ""} [string range $name 8 end]]"
+    }
   }
   foreach buffer $buffers {
     set output_net [[$buffer findITerm Y] getNet]
@@ -228,6 +231,9 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $port_master scan_out_buffer_$port_index]
   set new_net [odb::dbNet_create $block scan_out_net_$port_index]
   $bterm disconnect
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "scan_out_feed_$port_index"
+  }
   $bterm connect $new_net
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $new_net
@@ -318,6 +324,13 @@ foreach bterm [$block getBTerms] {
   set count [expr {max(1, int(ceil(double($length) / $repeat_step)))}]
   set port_index [regsub -all {[^0-9]} [$bterm getName] ""]
   $bterm disconnect
+  # A net named as its port is that port in the written Verilog: left so,
+  # the driver's net and the last repeater's would both be the port, a loop
+  # through the chain with two drivers (the sign-off structure group found
+  # this on the first run with repeaters)
+  if {[$net getName] eq [$bterm getName]} {
+    $net rename "scan_out_feed_$port_index"
+  }
   set feed $net
   for {set k 1} {$k <= $count} {incr k} {
     set along [expr {double($length) * $k / $count}]

@@ -10,17 +10,20 @@ SRAMs, management, sequencer, centering).
 
 ![trn_channel routed](runs/trn_channel_routed.png)
 
+![trn_top routed](runs/trn_top_routed.png)
+
 The design is **not signed off**. This revision holds the specification, the
 full RTL at `NUM_SOURCES = 3` (frozen), the reference model and a testbench
-that passes all its runs and the mutant bars, the constraints by mode, the
-partition routed to GDS and judged by a whole sign-off run (which fails on
-port-register skew, transition and two scan outputs), an ECO stage for those
-failures, and the top placed on a new floorplan with its clock tree and a
-global route without overflow. The partition's ECO did not route to the
-end (7,148 router violations held for 60 iterations), and the top's global
-route step did not finish its reroute after hold repair; the top's detailed
-routing and its sign-off run are the next step. `signoff/pending` lists
-what is open, and `runs/` records each run.
+that passes all its runs and the mutant bars, the constraints by mode, and
+both levels routed to GDS: the partition through its ECO stage (which
+repairs on the routed database's parasitics and routes the level again),
+the top through detailed routing with no router violation. The partition's
+whole sign-off run fails only on three scan-output transitions and one
+router spacing violation; the top's whole sign-off run and the project's
+checks fail where `signoff/pending` and the table below say. The top's ECO
+stage has not been run: its sign-off run judged the routed variant `base`
+(`-D variant=base`). `runs/`
+records each run.
 
 ## Targets and results
 
@@ -34,20 +37,21 @@ table of runs and a record of each.
 | Partition cells | planned 22,000, corrected to 27,000 | 26,801 at NUM_SOURCES 3 (36,938 at 9) | runs/synth_num_sources.rst |
 | Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
 | Partition utilization | 53% | 50.8% placed (51% reported by the placer) | CI flow, check_floorplan |
-| Core clock at SS, routed partition | 1.0 GHz | met, worst setup slack +93.8 ps, hold +7.5 ps, 0 DRC | runs/channel_routed.rst |
+| Core clock at SS, routed partition | 1.0 GHz | met after its ECO: setup +96.7 ps, hold +3.2 ps (sign-off slack group, all modes and corners); 1 router violation left (M3 spacing) | runs/channel_signoff.rst, ECO run 4 |
 | Point cost (`FIGURE point_cycles`) | 272 cycles | 272 | bench `test=workload` |
 | Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass, 28 s together | `make bench-top` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 | `make mutants` |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
-| Whole sign-off run, partition | SIGNOFF PASS | FAIL on the routed partition before its ECO: 24 groups pass (slack, corners, drc, lvs, equiv, power, grid, routing, crossings, bench, mutants, coverage ...); fail structure (bit 31 of the register bus, now under `[[allow]]`), clocks (port-register skew 57.4 ps at SS, limit 50), electrical (46 pins over 150 ps at SS, two unbuffered scan outputs), record | runs/channel_signoff.rst |
-| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +7.5 ps with 5 ps; transition 218 ps worst at SS before its ECO | runs/channel_signoff.rst |
-| IR drop | 1% partition, 2% top | partition passes the sign-off grid and power groups; top not yet routed | runs/channel_signoff.rst |
-| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 8.4% and 11.6% | runs/channel_routed.rst |
-| Clock slew | 80 ps | partition passes the sign-off clocks group's slew items; top not judged | runs/channel_signoff.rst |
-| Top global route | no overflow | trial route of the old floorplan: 978,432 overflow under the partitions; new floorplan with a PHY port buffer strip: no overflow, 3.5% usage | runs/top_routed.rst |
-| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew | partition: scan shift pass (10 chains), layout figures pass (hold buffers 8.99%, SLVT 11.51%, utilization 54.4%); four-state reset pass on the synthesized netlists and RTL; top scan shift fails to compile (net and instance share names, fixed in the flow, not rerun); flat timing and clock slew not run (no routed top) | runs/project_checks.rst |
-| Top clock balance (DR-1) | top flops at the partitions' register arrival | 4.9 ps apart after the tree (placement parasitics, slow corner) | runs/top_routed.rst |
+| Whole sign-off run, partition | SIGNOFF PASS | FAIL on the ECO variant: 24 groups pass (slack, corners, clocks, drc, lvs, equiv, ir, power, gatesim, bench, mutants, coverage ...); fail electrical (3 scan outputs at 162 to 177 ps, limit 150), routing (1 M3 spacing); the record row is written (`runs/signoff.csv`) | runs/channel_signoff.rst, ECO run 4 |
+| Whole sign-off run, top | SIGNOFF PASS | FAIL on the routed variant `base` (its ECO stage not run): pass lock, size, design, equiv, placement, bench, parasitics, corners, power, grid, macros, gatesim, coverage, exceptions, sdc; fail electrical (top scan ports, 612.6 ps worst), slack (`phy_rdata` hold into `u_channel3` -42.9 ps), crossings (1,066 unlisted, management FIFOs), clocks (2 pins at 122.6 ps at TT), constrained (4 `cfg_rdata[31]` flops), structure (now allowed) | runs/top_routed.rst |
+| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +3.2 ps with 5 ps; transition over 150 ps on 3 scan outputs (46 pins before the ECO); the ECO stage now repeats those wires, not yet judged | runs/channel_signoff.rst |
+| IR drop | 1% partition, 2% top | partition passes the sign-off ir group; top: 0.45% in the flow's estimate, sign-off figure in the top row below | runs/channel_signoff.rst, runs/top_routed.rst |
+| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.46% (pass); top 10.28% (fail) and 3.01% | runs/project_checks.rst, run 2 |
+| Clock slew | 80 ps | partition passes the sign-off clocks group; top `clk` 128.5 ps worst, 90 pins over at SS (fail), `mgmt_clk` 74.5 ps | runs/project_checks.rst, run 2 |
+| Top routing | no overflow, no DRC | global route no overflow (3.5% usage, 365,384 um), 1,362 hold buffers; detailed route 0 violations | runs/top_routed.rst, run 4 |
+| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew | scan shift pass at both levels (10 and 46 chains); four-state reset pass; partition layout figures pass; fail: flat timing (port-register spread 82.8 ps, `phy_rdata` hold into two partitions, worst -12.4 ps), clock slew (top), top hold-buffer share | runs/project_checks.rst, run 2 |
+| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 82.8 ps at SS on the routed top: the right half of the partition H-tree is 40 ps late after routing (balanced at +7.3 ps on placement parasitics) | runs/top_routed.rst, run 4 |
 
 Figures are from the runs of the commit that added this table; placement
 figures are before the clock tree, so hold and slew are not yet meaningful.
