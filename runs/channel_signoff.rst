@@ -152,3 +152,9 @@ on this variant, groups read as they ended:
   database itself is connected as intended (lvs passes on the GDS). The
   ECO stage now renames such a net before it joins the repeaters; that
   run is not yet made.
+- equiv and rtl fail on the same cause: 3 ``phy_wdata`` outputs and 5
+  ``mismatch`` registers differ, and loops run through the 8 repeated scan
+  outputs, all in the written netlist only (run 4 passed both groups).
+- routing passes: the router left no violation in this run (the M3
+  spacing of run 4 is gone, and its pending row is removed).
+- bench and coverage pass.

@@ -43,7 +43,7 @@ table of runs and a record of each.
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 | `make mutants` |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
-| Whole sign-off run, partition | SIGNOFF PASS | FAIL on the ECO variant: 24 groups pass (slack, corners, clocks, drc, lvs, equiv, ir, power, gatesim, bench, mutants, coverage ...); fail electrical (3 scan outputs at 162 to 177 ps, limit 150), routing (1 M3 spacing); the record row is written (`runs/signoff.csv`) | runs/channel_signoff.rst, ECO run 4 |
+| Whole sign-off run, partition | SIGNOFF PASS | FAIL. ECO run 4: 24 groups pass (slack, corners, clocks, drc, lvs, equiv, ir, power, gatesim, bench, mutants, coverage ...), fail electrical (3 scan outputs at 162 to 177 ps, limit 150) and routing (1 M3 spacing). ECO run 5 (scan-output repeaters): scan outputs and routing pass, 2 pins at 150.9 and 154.9 ps; structure, equiv and rtl fail because the repeated scan outputs' driver nets kept their ports' names in the written netlist (the stage now renames them; not rerun) | runs/channel_signoff.rst, ECO runs 4 and 5 |
 | Whole sign-off run, top | SIGNOFF PASS | FAIL on the routed variant `base` (its ECO stage not run): pass lock, size, design, equiv, placement, bench, parasitics, corners, power, grid, macros, gatesim, coverage, exceptions, sdc; fail electrical (top scan ports, 612.6 ps worst), slack (`phy_rdata` hold into `u_channel3` -42.9 ps), crossings (1,066 unlisted, management FIFOs), clocks (2 pins at 122.6 ps at TT), constrained (4 `cfg_rdata[31]` flops), structure (now allowed) | runs/top_routed.rst |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +3.2 ps with 5 ps; transition over 150 ps on 3 scan outputs (46 pins before the ECO); the ECO stage now repeats those wires, not yet judged | runs/channel_signoff.rst |
 | IR drop | 1% partition, 2% top | partition passes the sign-off ir group; top: 0.45% in the flow's estimate, sign-off figure in the top row below | runs/channel_signoff.rst, runs/top_routed.rst |
