@@ -158,3 +158,8 @@ on this variant, groups read as they ended:
 - routing passes: the router left no violation in this run (the M3
   spacing of run 4 is gone, and its pending row is removed).
 - bench and coverage pass.
+- gatesim fails (the final netlist's bench runs see ``phy_wdata`` outside
+  a write window), and power and ir end in error because their workload
+  run fails the same way; all follow the netlist naming above (run 4
+  passed the three). Result: SIGNOFF FAIL, 19 groups pass; the run wrote
+  its figures to ``runs/signoff.csv``.
