@@ -201,3 +201,7 @@ ended:
   clock pins (``u_centering.candidate_group_first``).
 - constrained: the 4 ``g_boundary[*].cfg_rdata[31]`` flops have no timed
   input (the partition's constant output has no arc in its view).
+- later groups: lvs, routing (6 of 6), rtl and mutants pass; ir fails,
+  2.108% static drop on VDD and VSS (limit 2%), 14.8 mV inside
+  ``u_channel2``. The drc group had not ended when these records were
+  written, so its result is not recorded here.
