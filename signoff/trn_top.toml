@@ -97,6 +97,26 @@ scheme = "synchroniser"
 from = ["mgmt_rst_n", "rst_n"]
 reason = "asynchronous reset pins into trn_reset_sync"
 
+# Management FIFOs between mgmt_clk and clk (rtl/trn_async_fifo.sv,
+# rtl/trn_mgmt.sv). Synthesis merges the top bit of each Gray pointer with
+# the top bit of its binary count, so those registers carry the binary name.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.u_request_fifo.read_binary[4]", "u_mgmt.u_request_fifo.read_gray", "u_mgmt.u_request_fifo.write_binary[4]", "u_mgmt.u_request_fifo.write_gray",
+  "u_mgmt.u_response_fifo.read_binary[4]", "u_mgmt.u_response_fifo.read_gray", "u_mgmt.u_response_fifo.write_binary[4]", "u_mgmt.u_response_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, registered in their own domain, each bit into a two-flop trn_sync of the other domain; one bit changes at a push or a pop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mgmt.mgmt_indication", "u_mgmt.u_response_fifo.write_reset_delay[0]"]
+reason = "reset indications of the two domains, registered in their own domain (the clk side's clk_indication is merged in synthesis with the response FIFO's write_reset_delay[0], both the registered clk_hold), each into a two-flop trn_sync of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mgmt.u_request_fifo.g_entry[*].word", "u_mgmt.u_response_fifo.g_entry[*].word"]
+to = ["u_mgmt.u_request_fifo.read_data", "u_mgmt.u_response_fifo.read_data"]
+reason = "FIFO words, held in write-domain flops from their push; the read register loads one only on a fetch, which needs the synchronized write pointer to have passed it"
+
 # The channel partition, hardened at its own level
 [[macro]]
 name = "trn_channel"

@@ -69,3 +69,11 @@ set_input_delay {*}$mgmt_outside -max 300 [get_ports {scan_in[45]}]
 set_input_delay {*}$mgmt_outside -min 0 [get_ports {scan_in[45]}]
 set_output_delay {*}$mgmt_outside -max 300 [get_ports {scan_out[45]}]
 set_output_delay {*}$mgmt_outside -min 0 [get_ports {scan_out[45]}]
+
+# PARTITION CONSTANTS
+# Bit 31 of a partition's register read word is 0 in both of its formats
+# (rtl/trn_channel_regs.sv, read_word), so the partition's netlist ties its
+# cfg_rdata[31] low and its timing view has no arc to that pin. Without
+# this, the top's g_boundary[*].cfg_rdata[31] registers are endpoints that
+# no path reaches.
+set_case_analysis 0 [get_pins {u_channel0/cfg_rdata[31] u_channel1/cfg_rdata[31] u_channel2/cfg_rdata[31] u_channel3/cfg_rdata[31]}]

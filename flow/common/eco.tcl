@@ -21,8 +21,10 @@
 #   (at the top, where the shift paths missed 1 ns by 220 ps): the port
 #   moves beside it.
 # - data nets over the 150 ps transition limit: repair_design with a limit
-#   of 120 ps, which leaves room for the difference between the router's
-#   estimate and extraction.
+#   of 105 ps, which leaves room for the difference between the router's
+#   estimate and extraction. At 120 ps, the full reroute of partition ECO
+#   run 5 left two pins at 150.9 and 154.9 ps at SS (an AO222x2 driving
+#   47 um of wire).
 # Hold and setup are then repaired at both corners on the extracted
 # parasitics of the routed database, the cells that were there keep their
 # places, and the level is routed again.
@@ -385,7 +387,7 @@ report_check_types -max_slew -violators
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-set_max_transition 120 [current_design]
+set_max_transition 105 [current_design]
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -3,10 +3,10 @@
 # clocks and placement parasitics. The partitions' clock pins were taken off
 # the tree before it (flow/common/pre_cts.tcl). They get a branch of their
 # own from the clock port: a trunk buffer beside the port, then an H-tree
-# whose centre lies midway between the outer pins, with a repeater and a
-# split buffer on each side, each split midway between two pins, and a
-# repeater and a leaf buffer beside each pin. The pins stand one partition
-# step apart, so the branches are matched by their geometry.
+# whose centre lies midway between the outer pins, with a centre buffer,
+# repeaters and a split buffer for each side, each split midway between two
+# pins, and a repeater and a leaf buffer beside each pin. The pins stand
+# one partition step apart, so the branches are matched by their geometry.
 # Then the top's registers are balanced to the partitions' (DR-1): the mean
 # arrival at the top's flops is brought to the arrival at the partition pins
 # plus the partitions' own mean insertion (from their slow timing view), by
@@ -92,8 +92,15 @@ set port_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$buffer_master
 # routing the pins were clocked 45 ps later at the fast corner than the
 # placement estimate that the balance below had used (runs/top_routed.rst,
 # run 3), which left 1,366 hold violations at the partitions' inputs.
+# Each half has a centre buffer of its own, and no buffer drives more than
+# 55 um of wire: in run 4 one centre buffer drove both halves' 110 um
+# wires, the router put one on M4 and the other on M6, and after routing
+# the right half's partitions were clocked 40 ps after the left half's
+# (runs/top_routed.rst, run 4), which failed the arrival spread of the
+# port registers (DR-1) and phy_rdata hold into u_channel2 and u_channel3.
 # Every branch has the same stages over the same lengths: trunk, centre,
-# repeater, split (midway between two pins), repeater, leaf.
+# three repeaters, split (midway between two pins), leg, leaf.
+set segment [expr {55.0 * $um}]
 lassign [lindex $pins 0] x0 pin_y
 set x1 [lindex $pins 1 0]
 set x2 [lindex $pins 2 0]
@@ -103,7 +110,8 @@ set left_x [expr {($x0 + $x1) / 2}]
 set right_x [expr {($x2 + $x3) / 2}]
 set centre_x [expr {($left_x + $right_x) / 2}]
 set trunk [partition_clock_buffer $block $buffer_master partition_clock_trunk $root $port_x $port_y]
-# The trunk's wire to the centre gets a repeater every 110 um
+# The trunk's wire to the centre gets a repeater every 110 um; it is
+# common to all four branches
 set trunk_length [expr {abs($centre_x - $port_x) + abs($tree_y - $port_y)}]
 set trunk_repeaters [expr {int(ceil($trunk_length / (110.0 * $um))) - 1}]
 set feed $trunk
@@ -112,11 +120,14 @@ for {set i 1} {$i <= $trunk_repeaters} {incr i} {
   set feed [partition_clock_buffer $block $buffer_master partition_clock_trunk_repeat_$i $feed \
     [expr {$port_x + ($centre_x - $port_x) * $fraction}] [expr {$port_y + ($tree_y - $port_y) * $fraction}]]
 }
-set centre [partition_clock_buffer $block $buffer_master partition_clock_centre $feed $centre_x $tree_y]
 foreach side {left right} split_x [list $left_x $right_x] side_pins [list [lrange $pins 0 1] [lrange $pins 2 3]] {
-  set repeat [partition_clock_buffer $block $buffer_master partition_clock_repeat_$side $centre \
-    [expr {($centre_x + $split_x) / 2}] $tree_y]
-  set split [partition_clock_buffer $block $buffer_master partition_clock_split_$side $repeat $split_x $tree_y]
+  set net [partition_clock_buffer $block $buffer_master partition_clock_centre_$side $feed $centre_x $tree_y]
+  set run_segments [expr {int(ceil(abs($split_x - $centre_x) / $segment))}]
+  for {set k 1} {$k < $run_segments} {incr k} {
+    set net [partition_clock_buffer $block $buffer_master partition_clock_repeat_${side}_$k $net \
+      [expr {$centre_x + ($split_x - $centre_x) * $k / double($run_segments)}] $tree_y]
+  }
+  set split [partition_clock_buffer $block $buffer_master partition_clock_split_$side $net $split_x $tree_y]
   foreach pin $side_pins {
     set pin_x [lindex $pin 0]
     set index [lsearch -exact $pins $pin]

@@ -148,6 +148,31 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
       move_edge_pin [$block findBTerm "scan_in\[$port\]"] [lindex [[lindex $order 0] getLocation] 0]
       move_edge_pin $out_bterm [lindex [[lindex $order end] getLocation] 0]
     }
+
+    # With SCAN_PORT_BUFFERS (a buffer master), a buffer beside the port
+    # joins it to the chain's end, so that the resizer repairs the wire,
+    # which it leaves as it is where the wire ends on the port, and no
+    # port meets the last flop's functional loads. At the top, the last
+    # flops' wires to their ports read up to 612.6 ps of transition at SS
+    # without it, and two ports met logic (runs/top_routed.rst, run 4).
+    if {[info exists ::env(SCAN_PORT_BUFFERS)] && $::env(SCAN_PORT_BUFFERS) ne ""} {
+      set port_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFERS)]
+      if {$port_master eq "NULL"} {
+        utl::error FLW 915 "No buffer master $::env(SCAN_PORT_BUFFERS)"
+      }
+      set core [$block getCoreArea]
+      set pin_box [$out_bterm getBBox]
+      set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+      set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+      set buffer [odb::dbInst_create $block $port_master scan_port_buffer_out$port]
+      set port_net [odb::dbNet_create $block scan_port_net_out$port]
+      $out_bterm disconnect
+      $out_bterm connect $port_net
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
     lappend chain_report "chain $port $clock [llength $order] flops"
   }
 }

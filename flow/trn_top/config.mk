@@ -49,6 +49,9 @@ export SCAN_CHAINS = clk 40 5 mgmt_clk 45 1
 # beside the management pins they stood up to 400 um from them, and the
 # shift paths missed 1 ns by 220 ps after the tree
 export SCAN_PORTS_FOLLOW = 1
+# A buffer beside each of those output ports, so that the resizer repairs
+# the last flop's wire to it (flow/common/scan_stitch.tcl)
+export SCAN_PORT_BUFFERS = BUFx4_ASAP7_75t_R
 export POST_RESIZE_TCL = flow/common/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/connect_supplies.tcl
 export PLACE_DENSITY = 0.60
@@ -63,6 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TRN_SDC = constraints/trn_top/flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
+# Registers farther than this (um) from their leaf buffer move to a nearer
+# leaf of the same tree (flow/common/post_cts.tcl)
+export CLOCK_SINK_RADIUS = 60
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING LAYERS
