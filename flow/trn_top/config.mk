@@ -62,6 +62,7 @@ export TNS_END_PERCENT = 100
 # port budgets count from the built tree.
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
 export POST_CTS_TCL = flow/common/post_cts.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/trn_top/pre_global_route.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRN_SDC = constraints/trn_top/flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
