@@ -163,3 +163,55 @@ on this variant, groups read as they ended:
   run fails the same way; all follow the netlist naming above (run 4
   passed the three). Result: SIGNOFF FAIL, 19 groups pass; the run wrote
   its figures to ``runs/signoff.csv``.
+
+ECO stage, run 6: port-named nets renamed, repair to 105 ps
+===========================================================
+
+``make -f flow/flow.mk build/trn_channel/results/asap7/trn_channel/eco/6_final.gds
+FLOW_CORES=8`` from the same routed base database, with the stage's two
+changes since run 5: a scan output's driver net that is named as its port
+is renamed before the repeaters join it, and ``repair_design`` works to
+105 ps in place of 120 ps (run 5 left two pins at 150.9 and 154.9 ps after
+the reroute, an AO222x2 driving 47 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - ECO edits
+     - 2 SRAM clock feeds, 2 scan-output buffers, repeaters on 8 scan
+       outputs (3 to 5 each, up the column at x 118.7 um); 12 structural
+       edits
+   * - repair on the routed parasitics
+     - 332 slew violations at 105 ps: 181 cells resized, 418 buffers on
+       330 nets; setup met (+80.7 ps); 155 hold buffers (worst hold then
+       +15.0 ps against the 15 ps margin); 2 minutes
+   * - global route and its repair
+     - no overflow, 23.2% usage, 343,174 um; 65 slew nets (114 buffers),
+       539 hold buffers
+   * - detailed route
+     - 14,052, 2,859, 2,279, 78, 10, 9, 9, 0 violations; 1 h 53 min at
+       8 threads, 21.7 GB (beside the top's placement and routing)
+
+Whole sign-off run, ``signoff run signoff/trn_channel.toml -j 6 --record``:
+every check passed; the groups that failed (structure, equiv, rtl,
+electrical, power, gatesim, ir) failed only on their pending rows, which
+nothing fails under any longer, so the rows were removed. Figures from its
+report (build/signoff/trn_channel/report.json):
+
+- slack: worst setup +36.3 ps (func, SS, ``scan_out[0]`` output budget),
+  worst internal setup +183.5 ps, worst hold +6.5 ps (func, FF, into an
+  SRAM write-data pin) and +27.5 ps at SS; shift mode the same hold.
+- electrical: 0 pins over in all modes and corners, worst 120.9 ps at SS
+  (``place16283/A``); no port meets logic without a buffer.
+- clocks: port-register skew 42.9 ps at SS (limit 50 ps), clock pin
+  slew 21.3 ps at TT; insertion 249.7 ps at SS.
+- ir: 0.400% on VSS (2.8 mV), 0.265% on VDD (limit 1%); power 67.29 mW at
+  TT on the workload (61.37 mW in the SRAMs).
+- drc: 0 deck markers counted against the design (258 rules), routing 0
+  router violations; lvs, equiv, rtl, structure, gatesim (24 of 24 runs),
+  bench, coverage (lines 99.1%, branches 98.3%), mutants (93.3%, control
+  85.0%) pass.
+- size: 37,766 placed cells, 5,271.5 um2 of cells, 54.9% utilization of
+  the 210 x 105 um die; 282,533 um of wire.
