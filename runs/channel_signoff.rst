@@ -215,3 +215,7 @@ report (build/signoff/trn_channel/report.json):
   85.0%) pass.
 - size: 37,766 placed cells, 5,271.5 um2 of cells, 54.9% utilization of
   the 210 x 105 um die; 282,533 um of wire.
+
+The same command again with those rows gone: **SIGNOFF PASS trn_channel**,
+27 groups passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+faults, record (``runs/signoff.csv`` holds its figures).
