@@ -87,3 +87,41 @@ run 4) is the cause of the port-register spread and of the ``phy_rdata``
 hold failures; the top's hold buffer share (10.28%) counts the buffers
 that the tree's repair and the global route's repair added for them and
 for the scan inputs.
+
+Run 3: routed top run 5 and partition ECO run 6
+===============================================
+
+``make project-checks CHECKS_TOP_FINAL=base SIM_TOP_FINAL=base`` on the
+top's routed run 5 (runs/top_routed.rst) and the partition's ECO run 6
+(runs/channel_signoff.rst). Result: ``make`` fails, on flat timing and
+clock slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fail. Port-register spread across the partitions 52.3 ps at SS and
+       43.3 ps at FF (limit 60 ps; 82.8 ps in run 2): passes. Each
+       partition's port registers within +-30 ps of the mean fails (mean
+       pulled down by the top's registers; ``u_channel2`` +19.4 to
+       +57.6 ps at SS). All ``phy_wdata`` bits and all ``phy_rdata`` setup
+       pass; ``phy_rdata`` hold fails on 5, 112 and 47 bits into
+       ``u_channel0``, ``u_channel2`` and ``u_channel3`` at SS (worst
+       -12.8 ps) and 87 and 1 bits at FF (worst -6.2 ps). Worst setup:
+       func +53.7 ps at SS; shift -68.1 ps at SS, ``rst_n`` to
+       ``u_core_reset.u_sync.stage[0]`` (sign-off's slack group reads
+       -3.0 ps for that path).
+   * - clock slew
+     - fail: ``clk`` 89 of 37,600 tree pins over 80 ps at SS, worst
+       114.0 ps at ``sram_clock_buffer_1/A`` (the top's result-SRAM clock
+       feed); 54 over at FF (107.5 ps)
+   * - layout figures, partition
+     - pass: hold buffers 9.77% of cell area (515.0 um2, 7,063 cells),
+       SLVT 11.71%, utilization 54.92%
+   * - layout figures, top
+     - pass: hold buffers 7.38% (291.6 um2, 4,000 cells; 10.28% in run
+       2), SLVT 3.42%, channels between the partitions 9.888 um
+   * - scan shift, both levels; four-state reset
+     - pass

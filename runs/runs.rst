@@ -165,3 +165,25 @@ without fill or taps, SRAMs aside.
      - 22,050 die
      - n/a
      - channel_signoff.rst
+   * - ECO run 6 (nets renamed, repair to 105 ps), whole sign-off run: SIGNOFF PASS
+     - trn_channel
+     - routed, GDS (variant eco)
+     - +36.3
+     - 0
+     - +6.5
+     - 0
+     - 0 (router and deck)
+     - 22,050 die
+     - 37,766
+     - channel_signoff.rst
+   * - floorplan to GDS (run 5: M7 at 5.4 um, H-tree halves, scan-port buffers), whole sign-off run
+     - trn_top
+     - routed, GDS (variant base)
+     - -3.0 (sign-off, shift)
+     - -3.0
+     - -47.1 (sign-off, SS)
+     - 0
+     - 0 (router); deck see record
+     - 202,500 die
+     - 29,963
+     - top_routed.rst

@@ -205,3 +205,115 @@ ended:
   2.108% static drop on VDD and VSS (limit 2%), 14.8 mV inside
   ``u_channel2``. The drc group had not ended when these records were
   written, so its result is not recorded here.
+
+Run 5: top grid, H-tree halves, scan-port buffers, clock sinks
+==============================================================
+
+From the floorplan, with the partition views of its ECO run 5 (the same
+cells and pins as run 6, whose views the final report and sign-off read).
+Changes, each from a figure of run 4:
+
+- power grid: M7 straps 5.4 um apart for each net, in place of 10.8 um
+  (``flow/trn_top/pdn.tcl``). Sign-off's static drop in run 4, 2.108%, was
+  14.8 mV at ``u_channel2``: sign-off feeds a partition's current into its
+  M6 supply straps at the partition's centre, and each strap carried
+  2.2 mA over about 5 um of M6 to the nearest V6 stack under an M7 strap
+  (read from the ir group's current file). Half the pitch doubles those
+  stacks and halves the run.
+- partition clock H-tree (``flow/common/partition_clocks.tcl``): each half
+  gets a centre buffer of its own, and no buffer drives more than 55 um
+  (three repeaters between centre and split). In run 4 the one centre
+  buffer drove both halves' 110 um wires; the router put one half on M4
+  and the other on M6, and the right half arrived 40 ps late.
+- registers farther than 60 um from their leaf buffer move to a nearer leaf
+  of the same tree (``CLOCK_SINK_RADIUS``, ``flow/common/post_cts.tcl``);
+  in run 4 ``u_centering.candidate_group_first`` hung 141 um from its leaf
+  (122.6 ps clock slew at TT). In this run none qualified (the flop has no
+  leaf twice as near after this placement; 0 moved).
+- a buffer beside each of the top's own scan output ports, driven by the
+  chain's last flop (``SCAN_PORT_BUFFERS``, ``flow/common/scan_stitch.tcl``),
+  so that the resizer repairs that wire, which it leaves as it is where it
+  ends on a port (run 4: ``scan_out[40]`` 612.6 ps).
+- the global-route step's repair works with a 20% slew margin
+  (``flow/trn_top/pre_global_route.tcl``). The first global route of this
+  run, at the plain limit, left 25 pins of 150 to 205 ps at SS on the
+  step's own estimate (an OpenROAD session on ``5_1_grt.odb``); the step
+  was run again with the margin before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - placement
+     - global placement 16 minutes at 7 threads; chains as in run 4
+   * - partition branches and balance (slow corner, placement parasitics)
+     - partition pins 396.7 ps + partition insertion 241.4 ps, top flops
+       634.3 ps: +3.8 ps after four stages at the register root and one in
+       the partition trunk
+   * - repair after the tree
+     - 752 hold buffers; setup left only on ``u_channel*/scan_en``
+       (-120 ps, a path that exists only in the flow's SDC, where scan_en
+       is free)
+   * - global route, with the 20% slew margin
+     - no overflow, 3.5% usage, 359,777 um; repair: 70 slew nets (119
+       buffers, 8 resized), 269 hold buffers; 13 minutes. On its parasitics
+       (func SDC, SS, OpenROAD session): setup +8.0 ps, hold +20.5 ps;
+       partition clock pins at 407.8, 406.2, 417.8 and 412.2 ps (11.6 ps
+       apart; run 4 after routing 48 ps); 26 pins still over 150 ps on
+       that estimate (25 before the margin): the constant
+       ``g_boundary[0].cfg_rdata[31]/D``, ``u_channel0/scan_en`` and
+       repeater inputs such as ``place23155/A`` at 201 ps, 120 um from its
+       driver, which the step's repair did not count as violations
+   * - detailed route
+     - 8,580, 1,445, 828, 20, 2, 2, 0 violations; 1 h 29 min at 7 threads,
+       20.2 GB; 310,074 um of wire
+   * - final report and GDS
+     - run as ``do-finish do-gds`` on the routed database (the plain
+       ``finish`` target, which checks dates, had begun to remake the top
+       from synthesis because the partition's views were newer; it was
+       stopped in global placement, and only the stages before
+       placement were rewritten). 29,963 cells (fill, taps and macros
+       aside), of them 12,366 repair buffers, 741 clock buffers and 4,694
+       flops; the flow's IR estimate 0.38%; the GDS holds the partition's
+       layout of its ECO run 6
+
+Whole sign-off run of routed run 5
+----------------------------------
+
+``signoff run signoff/trn_top.toml -j 8 --record -D variant=base
+-D channel_variant=eco`` (the partition's ECO run 6 and its views). The
+top's ECO stage was not run. Groups as they ended:
+
+- pass: lock, size, structure, design, crossings (7 of 7, with the
+  management FIFO entries), equiv, placement, bench (16 of 16),
+  parasitics, power, corners, coverage, grid, gatesim (24 of 24),
+  macros, lvs, exceptions, constrained (19 of 19, with the
+  ``cfg_rdata[31]`` case analysis), sdc.
+- ir: the drop passes, 1.10% on VDD and 1.03% on VSS (limit 2%; 2.108%
+  in run 4); the group failed only on its pending row, now removed.
+- electrical: the top's scan ports pass (buffered); 31 pins over 150 ps at
+  SS, worst ``g_boundary[0].cfg_rdata[31]/D`` 523.4 ps (fed by a
+  partition's constant output, which its view gives no driver),
+  ``u_channel0/scan_en`` 174.0 ps, then inputs of a 41-load repair buffer
+  (``_20032_/A`` 172.0 ps) and long repeater wires (``place23155/A``
+  157.4 ps).
+- slack: output setup passes (its row removed); hold into ``u_channel2``
+  ``phy_rdata`` -47.1 ps at SS (2,139 of 12,281 endpoints), -34.0 ps at
+  TT, -29.5 ps at FF; setup in shift mode -3.0 ps at SS, ``rst_n`` to
+  ``u_core_reset.u_sync.stage[0]``, 1 of 12,305 endpoints.
+- clocks: slew 81.1 ps at TT (limit 60 ps) at
+  ``g_boundary[0].map_rdata[54]/CLK``, 15 of 4,694 clock pins; the other
+  14 items pass.
+
+The worst hold path (``timing/func/SS/hold.rpt``) shows why sign-off
+and the flat check differ. The SDC times ``phy_rdata`` from the top
+register nearest the top's mean clock arrival, here
+``u_centering.accumulator[56]`` at 502.5 ps at SS; the partition pin
+``u_channel2/clk`` is reached at 405.9 ps and its view asks 221.6 ps of
+hold. The balance at the tree step, on placement parasitics, had the top
+registers at 634.3 ps against the partitions' 396.7 + 241.4 ps; after
+routing the register tree reads about 130 ps faster, so the reference
+moved early and the input's hold window with it. Next: balance the top's
+register tree against the partition branches on routed parasitics (in
+the ECO stage) or with the clock wires estimated at their routed layer.

@@ -12,18 +12,17 @@ SRAMs, management, sequencer, centering).
 
 ![trn_top routed](runs/trn_top_routed.png)
 
-The design is **not signed off**. This revision holds the specification, the
-full RTL at `NUM_SOURCES = 3` (frozen), the reference model and a testbench
-that passes all its runs and the mutant bars, the constraints by mode, and
-both levels routed to GDS: the partition through its ECO stage (which
-repairs on the routed database's parasitics and routes the level again),
-the top through detailed routing with no router violation. The partition's
-whole sign-off run fails only on three scan-output transitions and one
-router spacing violation; the top's whole sign-off run and the project's
-checks fail where `signoff/pending` and the table below say. The top's ECO
-stage has not been run: its sign-off run judged the routed variant `base`
-(`-D variant=base`). `runs/`
-records each run.
+The design is **not signed off** as a whole. This revision holds the
+specification, the full RTL at `NUM_SOURCES = 3` (frozen), the reference
+model and a testbench that passes all its runs and the mutant bars, the
+constraints by mode, and both levels routed to GDS. The partition, through
+its ECO stage (which repairs on the routed database's parasitics and routes
+the level again), is **SIGNOFF PASS**. The top, routed with no router
+violation, fails its whole sign-off run on transition, hold into the
+partitions, one shift setup path and clock slew at TT, as
+`signoff/pending` and the table below say; its ECO stage has not been run,
+so its sign-off run judged the routed variant `base` (`-D variant=base`).
+`runs/` records each run.
 
 ## Targets and results
 
@@ -37,21 +36,21 @@ table of runs and a record of each.
 | Partition cells | planned 22,000, corrected to 27,000 | 26,801 at NUM_SOURCES 3 (36,938 at 9) | runs/synth_num_sources.rst |
 | Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
 | Partition utilization | 53% | 50.8% placed (51% reported by the placer) | CI flow, check_floorplan |
-| Core clock at SS, routed partition | 1.0 GHz | met after its ECO: setup +96.7 ps, hold +3.2 ps (sign-off slack group, all modes and corners); 1 router violation left (M3 spacing) | runs/channel_signoff.rst, ECO run 4 |
+| Core clock at SS, routed partition | 1.0 GHz | met after its ECO: setup +36.3 ps (a scan output's budget; +183.5 ps inside), hold +6.5 ps (sign-off slack group, all modes and corners); 0 router violations, 0 DRC | runs/channel_signoff.rst, ECO run 6 |
 | Point cost (`FIGURE point_cycles`) | 272 cycles | 272 | bench `test=workload` |
 | Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass, 28 s together | `make bench-top` |
 | Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 | `make mutants` |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
-| Whole sign-off run, partition | SIGNOFF PASS | FAIL. ECO run 4: 24 groups pass (slack, corners, clocks, drc, lvs, equiv, ir, power, gatesim, bench, mutants, coverage ...), fail electrical (3 scan outputs at 162 to 177 ps, limit 150) and routing (1 M3 spacing). ECO run 5 (scan-output repeaters): scan outputs and routing pass, 2 pins at 150.9 and 154.9 ps; structure, equiv and rtl fail because the repeated scan outputs' driver nets kept their ports' names in the written netlist (the stage now renames them; not rerun) | runs/channel_signoff.rst, ECO runs 4 and 5 |
-| Whole sign-off run, top | SIGNOFF PASS | FAIL on the routed variant `base` (its ECO stage not run): pass lock, size, design, equiv, placement, bench, parasitics, corners, power, grid, macros, gatesim, coverage, exceptions, sdc; fail electrical (top scan ports, 612.6 ps worst), slack (`phy_rdata` hold into `u_channel3` -42.9 ps), crossings (1,066 unlisted, management FIFOs), clocks (2 pins at 122.6 ps at TT), constrained (4 `cfg_rdata[31]` flops), structure (now allowed) | runs/top_routed.rst |
-| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +3.2 ps with 5 ps; transition over 150 ps on 3 scan outputs (46 pins before the ECO); the ECO stage now repeats those wires, not yet judged | runs/channel_signoff.rst |
-| IR drop | 1% partition, 2% top | partition passes the sign-off ir group; top: 0.45% in the flow's estimate, sign-off figure in the top row below | runs/channel_signoff.rst, runs/top_routed.rst |
-| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.46% (pass); top 10.28% (fail) and 3.01% | runs/project_checks.rst, run 2 |
-| Clock slew | 80 ps | partition passes the sign-off clocks group; top `clk` 128.5 ps worst, 90 pins over at SS (fail), `mgmt_clk` 74.5 ps | runs/project_checks.rst, run 2 |
-| Top routing | no overflow, no DRC | global route no overflow (3.5% usage, 365,384 um), 1,362 hold buffers; detailed route 0 violations | runs/top_routed.rst, run 4 |
-| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew | scan shift pass at both levels (10 and 46 chains); four-state reset pass; partition layout figures pass; fail: flat timing (port-register spread 82.8 ps, `phy_rdata` hold into two partitions, worst -12.4 ps), clock slew (top), top hold-buffer share | runs/project_checks.rst, run 2 |
-| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 82.8 ps at SS on the routed top: the right half of the partition H-tree is 40 ps late after routing (balanced at +7.3 ps on placement parasitics) | runs/top_routed.rst, run 4 |
+| Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
+| Whole sign-off run, top | SIGNOFF PASS | FAIL on routed run 5 (variant `base`, its ECO stage not run): 23 groups pass, among them crossings, constrained, ir (1.10%), power, lvs, gatesim; fail electrical (31 pins over 150 ps at SS, worst a constant partition output into `g_boundary[0].cfg_rdata[31]` 523.4 ps), slack (`phy_rdata` hold into `u_channel2` -47.1 ps at SS; `rst_n` shift setup -3.0 ps), clocks (15 pins at up to 81.1 ps at TT); drc, routing, rtl and mutants see runs/top_routed.rst | runs/top_routed.rst, run 5 |
+| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
+| IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10% (VDD) and 1.03% (VSS), sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, run 5 |
+| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71%; top 7.38% and 3.42% (all pass) | runs/project_checks.rst, run 3 |
+| Clock slew | 80 ps | partition passes the sign-off clocks group (21.3 ps at TT); top `clk` 114.0 ps worst at the result-SRAM clock feed, 89 pins over at SS (fail), sign-off 81.1 ps at TT (limit 60) on 15 pins | runs/project_checks.rst, run 3; runs/top_routed.rst, run 5 |
+| Top routing | no overflow, no DRC | global route no overflow (3.5% usage, 359,777 um); detailed route 0 violations, 310,074 um | runs/top_routed.rst, run 5 |
+| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew | scan shift pass at both levels (10 and 46 chains); four-state reset pass; layout figures pass at both levels; fail: flat timing (`phy_rdata` hold into three partitions, worst -12.8 ps; port registers beyond +-30 ps of the mean; `rst_n` shift setup -68.1 ps), clock slew (top) | runs/project_checks.rst, run 3 |
+| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 52.3 ps at SS, 43.3 ps at FF (pass); the partition clock pins 11.6 ps apart at global route | runs/project_checks.rst, run 3; runs/top_routed.rst, run 5 |
 
 Figures are from the runs of the commit that added this table; placement
 figures are before the clock tree, so hold and slew are not yet meaningful.
