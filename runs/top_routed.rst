@@ -289,7 +289,7 @@ top's ECO stage was not run. Groups as they ended:
   management FIFO entries), equiv, placement, bench (16 of 16),
   parasitics, power, corners, coverage, grid, gatesim (24 of 24),
   macros, lvs, exceptions, constrained (19 of 19, with the
-  ``cfg_rdata[31]`` case analysis), sdc.
+  ``cfg_rdata[31]`` case analysis), sdc, routing (6 of 6), mutants, rtl.
 - ir: the drop passes, 1.10% on VDD and 1.03% on VSS (limit 2%; 2.108%
   in run 4); the group failed only on its pending row, now removed.
 - electrical: the top's scan ports pass (buffered); 31 pins over 150 ps at
