@@ -289,7 +289,13 @@ top's ECO stage was not run. Groups as they ended:
   management FIFO entries), equiv, placement, bench (16 of 16),
   parasitics, power, corners, coverage, grid, gatesim (24 of 24),
   macros, lvs, exceptions, constrained (19 of 19, with the
-  ``cfg_rdata[31]`` case analysis), sdc, routing (6 of 6), mutants, rtl.
+  ``cfg_rdata[31]`` case analysis), sdc, routing (6 of 6), mutants, rtl,
+  drc (0 violations of the 258 judged rules on 414 of the die's 2,070
+  windows; 301,670 markers in the 16 rules that the tool does not judge;
+  the GDS holds every wire, via, pin and cell of the database; 82 minutes),
+  levels, goals.
+- verdict: SIGNOFF FAIL trn_top, 25 groups passed; failed: ir (only on its
+  pending row, removed), slack, electrical; open: clocks.
 - ir: the drop passes, 1.10% on VDD and 1.03% on VSS (limit 2%; 2.108%
   in run 4); the group failed only on its pending row, now removed.
 - electrical: the top's scan ports pass (buffered); 31 pins over 150 ps at

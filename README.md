@@ -43,7 +43,7 @@ table of runs and a record of each.
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
-| Whole sign-off run, top | SIGNOFF PASS | FAIL on routed run 5 (variant `base`, its ECO stage not run): 23 groups pass on their checks (lock, size, structure, design, crossings, equiv, placement, bench, parasitics, power, corners, coverage, grid, gatesim, macros, lvs, ir at 1.10%, exceptions, constrained, sdc, routing, mutants, rtl); fail electrical (31 pins over 150 ps at SS, worst a constant partition output into `g_boundary[0].cfg_rdata[31]` 523.4 ps), slack (`phy_rdata` hold into `u_channel2` -47.1 ps at SS; `rst_n` shift setup -3.0 ps), clocks (15 pins at up to 81.1 ps at TT); drc see runs/top_routed.rst | runs/top_routed.rst, run 5 |
+| Whole sign-off run, top | SIGNOFF PASS | FAIL on routed run 5 (variant `base`, its ECO stage not run): 25 groups pass (lock, size, structure, design, crossings, equiv, placement, bench, parasitics, power, corners, coverage, grid, gatesim, macros, lvs, exceptions, constrained, sdc, routing, mutants, rtl, drc, levels, goals) and ir passes on its figure (1.10%); fail electrical (31 pins over 150 ps at SS, worst a constant partition output into `g_boundary[0].cfg_rdata[31]` 523.4 ps), slack (`phy_rdata` hold into `u_channel2` -47.1 ps at SS; `rst_n` shift setup -3.0 ps), clocks (15 pins at up to 81.1 ps at TT); drc passes (0 violations on 414 of 2,070 windows) | runs/top_routed.rst, run 5 |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
 | IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10% (VDD) and 1.03% (VSS), sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, run 5 |
 | Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71%; top 7.38% and 3.42% (all pass) | runs/project_checks.rst, run 3 |
