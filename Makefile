@@ -34,6 +34,7 @@ mutants-channel:
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/formal.mk
 -include scripts/sims.mk
 
 # EARLY SIGN-OFF
@@ -50,7 +51,7 @@ early-top: trn_top-synth
 # CONTINUOUS INTEGRATION
 # The mutant runs include the bench. The groups are independent; make -j3 ci
 # runs them side by side.
-ci: mutants-top mutants-channel coverage-top coverage-channel ci-flow
+ci: mutants-top mutants-channel coverage-top coverage-channel check-gray check-gray-selftest ci-flow
 
 ci-flow: flow-ci
 	$(MAKE) check-floorplan-selftest early
@@ -73,7 +74,7 @@ signoff-runs:
 
 project-checks:
 	status=0; \
-	for check in check-flat-timing check-layout check-clock-slew check-scan-shift check-xprop; do \
+	for check in check-flat-timing check-layout check-clock-slew check-scan-shift check-xprop check-gray; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
