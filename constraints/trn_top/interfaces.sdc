@@ -44,9 +44,19 @@ set_input_delay {*}$mgmt_outside -min 0 [get_ports mgmt_rst_n]
 
 # Otherwise each reset is asynchronous into the first stage of its own
 # synchronizer, bounded to one clk period and without a hold relation.
+# The bound is mission mode's: in test mode the reset port is a tester
+# input like the scan inputs, timed against the 10 ns shift clock from its
+# 300 ps outside, and the synchronizer's first stage takes its scan input
+# (scan_en is 1 in shift), so its D input captures nothing there. With the
+# bound in shift mode too, the reference register's 500 to 640 ps of clock
+# arrival and the 300 ps outside left under 100 ps for the wire from the
+# pin (top run 5: -3.0 ps at SS, runs/top_routed.rst).
+set reset_test_mode [expr {[info exists ::trn_test_mode] && $::trn_test_mode}]
 foreach {port synchronizer} {rst_n u_core_reset mgmt_rst_n u_mgmt_reset} {
   set first_stage [get_pins -of_objects [get_cells $synchronizer.u_sync.stage\[0\]*] -filter "direction == input && name == D"]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports $port] -to $first_stage
+  if {!$reset_test_mode} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports $port] -to $first_stage
+  }
   set_false_path -hold -from [get_ports $port] -to $first_stage
 }
 

@@ -161,10 +161,15 @@ foreach bterm [$block getBTerms] {
   if {$end eq "" || [[[$end getInst] getMaster] isBlock]} {
     continue
   }
-  # Only where the ports follow their chains (SCAN_PORTS_FOLLOW, the top):
-  # a partition's pins stay where its abstract and the top's floorplan have
-  # them
-  if {![info exists ::env(SCAN_PORTS_FOLLOW)] || !$::env(SCAN_PORTS_FOLLOW)} {
+  # Only where ECO_SCAN_PORTS_FOLLOW is set: a partition's pins stay where
+  # its abstract and the top's floorplan have them, and the top's stitch
+  # step has put its ports by the chains' ends since run 5
+  # (SCAN_PORTS_FOLLOW, flow/common/scan_stitch.tcl). On top run 5 this
+  # step found five ends more than 50 um along the edge from their ports,
+  # left the pins where they were (move_edge_pin moved none) after taking
+  # their buffers off, and three of its new buffers failed the placement
+  # check (off the site grid).
+  if {![info exists ::env(ECO_SCAN_PORTS_FOLLOW)] || !$::env(ECO_SCAN_PORTS_FOLLOW)} {
     continue
   }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -387,6 +392,212 @@ report_check_types -max_slew -violators
 if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+
+proc eco_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# REGISTER TREE BALANCE ON ROUTED PARASITICS
+# Where ECO_BALANCE_MASTER names the partition (the top), the top's register
+# tree is brought to the partitions' register arrival (DR-1) once more, now
+# on the routed database's extracted parasitics: the partition clock pins'
+# mean arrival plus the partition's mean insertion (its slow view), plus
+# ECO_BALANCE_MARGIN, against the mean arrival at the top's registers, at
+# the slow corner, by buffer stages after the last stage that
+# flow/common/partition_clocks.tcl put ahead of the register tree. That step
+# balanced on placement parasitics; after routing the register tree came
+# out about 60 ps earlier on the extracted wires (top run 5: registers
+# 574.8 ps, partition pins 397.6 + 240.4 ps), and sign-off, whose input
+# delays count from the top register nearest the mean, missed hold on
+# phy_rdata into the partitions by 47.1 ps at SS (runs/top_routed.rst).
+# The margin is the early derate (5%) on the register tree's 500 to 550 ps
+# of insertion, which the input hold check takes at the launch side while
+# the partition's side is read through its view.
+if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""} {
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ECO_BALANCE_MASTER)} {
+      lappend partition_pins [get_pins [$inst getName]/clk]
+    }
+  }
+  if {[llength $partition_pins] == 0} {
+    utl::error FLW 952 "No instance of $::env(ECO_BALANCE_MASTER) to balance against"
+  }
+  set insertion_file $::env(CHANNEL_VIEWS)/trn_channel_insertion_slow.txt
+  if {![file readable $insertion_file]} {
+    utl::error FLW 953 "No partition insertion in $insertion_file"
+  }
+  set fp [open $insertion_file]
+  set insertion [string trim [read $fp]]
+  close $fp
+  set balance_clock [get_clocks $::env(ECO_BALANCE_CLOCK)]
+  set register_pins [all_registers -clock $balance_clock -edge_triggered -clock_pins]
+  # The register tree's root: the output of the last stage ahead of it
+  set last_stage -1
+  foreach inst [$block getInsts] {
+    if {[regexp {^partition_clock_register_delay_([0-9]+)$} [$inst getName] -> k] && $k > $last_stage} {
+      set last_stage $k
+    }
+  }
+  if {$last_stage < 0} {
+    utl::error FLW 954 "No partition_clock_register_delay stage ahead of the register tree"
+  }
+  set last_inst [$block findInst partition_clock_register_delay_$last_stage]
+  set stage_master [$last_inst getMaster]
+  set stage_delay 22.0
+  set margin $::env(ECO_BALANCE_MARGIN)
+  set target [expr {[eco_mean_arrival $partition_pins] + $insertion + $margin}]
+  set registers [eco_mean_arrival $register_pins]
+  set miss [expr {$target - $registers}]
+  utl::info FLW 955 [format "Routed: partition pins %.1f ps + insertion %.1f ps + margin %.1f ps, top registers %.1f ps: %+.1f ps" \
+    [eco_mean_arrival $partition_pins] $insertion $margin $registers $miss]
+  set stages [expr {$miss > 0 ? int(round($miss / $stage_delay)) : 0}]
+  if {$miss < -$stage_delay / 2} {
+    utl::warn FLW 956 "The top's registers are later than the partitions' by [format %.1f [expr {-$miss}]] ps; no stage removed"
+  }
+  lassign [$last_inst getLocation] stage_x stage_y
+  for {set i 1} {$i <= $stages} {incr i} {
+    set k [expr {$last_stage + $i}]
+    set feed [[$block findInst partition_clock_register_delay_[expr {$k - 1}]] findITerm Y]
+    set feed_net [$feed getNet]
+    set loads [lmap iterm [$feed_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set inst [odb::dbInst_create $block $stage_master partition_clock_register_delay_$k]
+    set net [odb::dbNet_create $block partition_clock_register_delay_${k}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed_net
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $inst setLocation $stage_x [expr {$stage_y + $i * [$stage_master getHeight]}]
+    $inst setPlacementStatus PLACED
+  }
+  set registers [eco_mean_arrival $register_pins]
+  utl::info FLW 957 [format "%d stages added ahead of the register tree; top registers now %.1f ps (new wires not yet extracted): %+.1f ps" \
+    $stages $registers [expr {$target - $registers}]]
+}
+
+# CLOCK NETS OVER THE SLEW TARGET
+# Where ECO_CLOCK_SLEW is set (the top), each clock net whose slowest sink
+# reads more than that many ps at the slow corner gets a stronger driver
+# (buffers up to BUFx12, a BUFx12 to BUFx16f, clock gates up to ICGx4) and
+# wires of twice the width and spacing on M4 and above. Top run 5 read
+# 81.1 ps at TT (sign-off's limit 60 ps) at g_boundary[0].map_rdata[54],
+# on a BUFx8 net spanning 118 um whose sinks read 93.0 ps at SS: the tree
+# builder's upper levels drive 60 to 190 um of M4 and M5 (runs/top_routed.rst).
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+  set tech [[ord::get_db] getTech]
+  set min_level [[$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
+  set max_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set rules {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $min_level && [$layer getRoutingLevel] <= $max_level} {
+      lappend rules [$layer getName] *2
+    }
+  }
+  create_ndr -name eco_clock_wide -width $rules -spacing $rules
+  set wide_rule [$block findNonDefaultRule eco_clock_wide]
+  set clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins [$iterm getName]] slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$iterm getName]
+      }
+    }
+    if {$worst <= $::env(ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set inst [$driver getInst]
+    set old [[$inst getMaster] getName]
+    set new ""
+    if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $old -> size vt]} {
+      set new [expr {$size < 12 ? "BUFx12_ASAP7_75t_$vt" : ($size == 12 ? "BUFx16f_ASAP7_75t_$vt" : "")}]
+    } elseif {[regexp {^ICGx([0-9]+)_ASAP7_75t_(L|R|SL)$} $old -> size vt] && $size < 4} {
+      set new ICGx4_ASAP7_75t_$vt
+    }
+    if {$new ne "" && [[ord::get_db] findMaster $new] ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $new]
+    } else {
+      set new $old
+    }
+    $net setNonDefaultRule $wide_rule
+    utl::info FLW 958 [format "Clock net %s: %.1f ps at %s; driver %s %s -> %s, wide wires" \
+      [$net getName] $worst $worst_pin [$inst getName] $old $new]
+    incr clock_nets
+  }
+  utl::info FLW 959 "$clock_nets clock nets over $::env(ECO_CLOCK_SLEW) ps at the slow corner mended"
+}
+
+# PARTITION OUTPUTS WITHOUT A DRIVER IN THEIR VIEW
+# A partition output that its netlist ties to a constant has no arc in the
+# partition's timing view, so nothing drives its net for the resizer, and
+# its wire is left as placed: in top run 5, g_boundary[0].cfg_rdata[31]
+# read 523.4 ps at SS (runs/top_routed.rst). Where such a net's sinks read
+# over the repair limit, a buffer beside the partition's pin drives it.
+if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""} {
+  set pin_buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(ECO_BALANCE_MASTER)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net isSpecial]} {
+        continue
+      }
+      set worst 0.0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set worst [expr {max($worst, [get_property [get_pins [$load getName]] slew_max])}]
+        }
+      }
+      if {$worst <= 105} {
+        continue
+      }
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+      set suffix [string map {[ _ ] "" / _} [$iterm getName]]
+      set buffer [odb::dbInst_create $block $port_master partition_pin_buffer_$suffix]
+      set new_net [odb::dbNet_create $block partition_pin_net_$suffix]
+      foreach load $loads {
+        $load disconnect
+        $load connect $new_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      $buffer setLocation $pin_x $pin_y
+      $buffer setPlacementStatus PLACED
+      utl::info FLW 960 [format "%s: %.1f ps at its loads; buffered beside the pin" [$iterm getName] $worst]
+      incr pin_buffers
+    }
+  }
+  utl::info FLW 961 "$pin_buffers partition outputs buffered"
+}
+
 set_max_transition 105 [current_design]
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -verbose

@@ -72,6 +72,17 @@ export HOLD_SLACK_MARGIN = 15
 export CLOCK_SINK_RADIUS = 60
 export SKIP_REPORT_METRICS = 1
 
+# ECO ON THE ROUTED DATABASE (flow/common/eco.tcl)
+# The register tree is balanced once more against the partitions' register
+# arrival on the routed parasitics, with 25 ps for the early derate on its
+# insertion; clock nets whose sinks read over 55 ps at SS (sign-off's limit
+# is 60 ps at TT, which reads about 0.87 times SS on this tree) get a
+# stronger driver and wide wires.
+export ECO_BALANCE_MASTER = trn_channel
+export ECO_BALANCE_CLOCK = clk
+export ECO_BALANCE_MARGIN = 25
+export ECO_CLOCK_SLEW = 55
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
