@@ -86,6 +86,30 @@ $$(call results_of,$(1),$$(ECO_VARIANT))/6_final.gds: $$(call results,$(1))/6_fi
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 
+# PATCH
+# Where a level's ECO result still misses transition on its extracted
+# parasitics (the top), flow/common/eco_patch.tcl mends it in the variant
+# patch and routes only the nets that changed; the flow's own fill, final
+# report and GDS steps follow.
+PATCH_VARIANT = patch
+
+.PHONY: trn_top-patch
+trn_top-patch:
+	$(MAKE) -f flow/flow.mk trn_top-eco
+	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds
+
+$(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds: $(call results_of,trn_top,$(ECO_VARIANT))/6_final.gds flow/common/eco_patch.tcl
+	mkdir -p $(call results_of,trn_top,$(PATCH_VARIANT))
+	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.odb $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.odb
+	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.sdc $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.sdc
+	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.spef $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.spef
+	rm -f $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.odb
+	$(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(PATCH_VARIANT) RUN_SCRIPT=flow/common/eco_patch.tcl \
+	  RUN_LOG_NAME_STEM=5_patch run
+	test -s $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.odb
+	$(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(PATCH_VARIANT) do-finish do-gds
+	test -s $@
+
 # PARTITION VIEWS
 # Abstract LEF and one Liberty model a corner, from the partition after its
 # ECO, or in CI from an earlier stage of the CI variant

@@ -82,6 +82,10 @@ export ECO_BALANCE_MASTER = trn_channel
 export ECO_BALANCE_CLOCK = clk
 export ECO_BALANCE_MARGIN = 25
 export ECO_CLOCK_SLEW = 55
+# The patch on the routed ECO result (flow/common/eco_patch.tcl) mends data
+# pins over 120 ps and clock pins over 55 ps at SS.
+export PATCH_SLEW = 120
+export PATCH_CLOCK_SLEW = 55
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -87,20 +87,22 @@ commit message, and repeats the bench, mutant and coverage runs.
 The project needs the machine's installed tools and nothing else:
 `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and
-OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout.
+OpenSTA, Yosys with `read_slang`, SymbiYosys, Verilator, Icarus Verilog and
+KLayout.
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench of both levels through sign-off, the partition flow through global placement with its checks, the early sign-off of the placed partition and the synthesized top |
+| `make ci` | the test command: bench of both levels through sign-off, the partition flow through global placement with its checks, the early sign-off of the placed partition and the synthesized top, the Gray pointer proof and its self-test |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make mutants` | the same with mutants |
 | `make trn_channel-place`, `make trn_top-place` | flow of a level through placement, into `build/LEVEL/` |
 | `make early` | `signoff run --early` on the placed partition and the synthesized top |
 | `make coverage` | `signoff run --only coverage` on both levels |
 | `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
-| `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset); fails if any fails |
+| `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
+| `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines); everything in it is rebuilt by `make`.
