@@ -486,7 +486,10 @@ if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""}
 # Where ECO_CLOCK_SLEW is set (the top), each clock net whose slowest sink
 # reads more than that many ps at the slow corner gets a stronger driver
 # (buffers up to BUFx12, a BUFx12 to BUFx16f, clock gates up to ICGx4) and
-# wires of twice the width and spacing on M4 and above. Top run 5 read
+# a rule of twice the width and spacing on M4 and above for the global
+# route. Detailed routing keeps the double spacing at the layers' own width
+# (flow/common/pre_detail_route.tcl), because wide wires break the
+# rectangles-only rule at vias and jogs. Top run 5 read
 # 81.1 ps at TT (sign-off's limit 60 ps) at g_boundary[0].map_rdata[54],
 # on a BUFx8 net spanning 118 um whose sinks read 93.0 ps at SS: the tree
 # builder's upper levels drive 60 to 190 um of M4 and M5 (runs/top_routed.rst).
@@ -545,7 +548,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
       set new $old
     }
     $net setNonDefaultRule $wide_rule
-    utl::info FLW 958 [format "Clock net %s: %.1f ps at %s; driver %s %s -> %s, wide wires" \
+    utl::info FLW 958 [format "Clock net %s: %.1f ps at %s; driver %s %s -> %s, wide rule" \
       [$net getName] $worst $worst_pin [$inst getName] $old $new]
     incr clock_nets
   }

@@ -58,8 +58,10 @@ proc pin_slew {iterm} {
 
 # STATE BEFORE
 set before_masters [dict create]
+set before_places [dict create]
 foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
+  dict set before_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
 }
 set before_nets [dict create]
 foreach net [$block getNets] {
@@ -209,15 +211,30 @@ foreach inst [$block getInsts] {
 if {[llength $free_cells]} {
   set_placement_padding -instances $free_cells -left 1 -right 1
 }
-detailed_placement
+# Where the new cells find no room that way (a test on an earlier database
+# with 4,261 hold buffers failed with DPL-0036), they go without padding,
+# and then the kept cells may move too
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 975 "Detailed placement with padding failed ($message); again without"
+  if {[llength $free_cells]} {
+    set_placement_padding -instances $free_cells -left 0 -right 0
+  }
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 976 "Detailed placement of the new cells failed ($message); again with every cell free"
+    foreach inst $kept {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+}
 foreach inst $kept {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
 # ROUTING
-# Nets whose pins changed, and the nets of cells that moved or changed
-# master, lose their wires and are routed again around the others
+# Nets whose pins changed, and the nets of new cells and of cells that moved
+# or changed master, lose their wires and are routed again around the others
 set changed [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -230,7 +247,8 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]
+      || [dict get $before_places $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {

@@ -63,6 +63,7 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = flow/common/pre_cts.tcl
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/trn_top/pre_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/common/pre_detail_route.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TRN_SDC = constraints/trn_top/flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
@@ -77,7 +78,7 @@ export SKIP_REPORT_METRICS = 1
 # arrival on the routed parasitics, with 25 ps for the early derate on its
 # insertion; clock nets whose sinks read over 55 ps at SS (sign-off's limit
 # is 60 ps at TT, which reads about 0.87 times SS on this tree) get a
-# stronger driver and wide wires.
+# stronger driver and a wide rule for the global route.
 export ECO_BALANCE_MASTER = trn_channel
 export ECO_BALANCE_CLOCK = clk
 export ECO_BALANCE_MARGIN = 25
