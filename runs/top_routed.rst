@@ -318,8 +318,88 @@ register nearest the top's mean clock arrival, here
 ``u_centering.accumulator[56]`` at 502.5 ps at SS; the partition pin
 ``u_channel2/clk`` is reached at 405.9 ps and its view asks 221.6 ps of
 hold. The balance at the tree step, on placement parasitics, had the top
-registers at 634.3 ps against the partitions' 396.7 + 241.4 ps; after
-routing the register tree reads about 130 ps faster, so the reference
-moved early and the input's hold window with it. Next: balance the top's
+registers at 634.3 ps against the partitions' 396.7 + 241.4 ps; on the
+extracted wires the register tree reads 574.8 ps (mean latest arrival at
+SS without derates, measured in ECO run 6 below), about 60 ps faster, and
+the hold check takes the reference's launch with the 5% early derate
+(502.5 ps), so the input's hold window moved early with it. Next: balance the top's
 register tree against the partition branches on routed parasitics (in
 the ECO stage) or with the clock wires estimated at their routed layer.
+
+ECO run 6: the top's ECO stage on routed run 5
+==============================================
+
+``make -f flow/flow.mk build/trn_top/results/asap7/trn_top/eco/6_final.gds
+FLOW_CORES=10`` (variant ``eco``, from run 5's routed database and its
+extracted parasitics), each change from a figure of run 5's sign-off run:
+
+- register tree balanced again on the extracted parasitics
+  (``flow/common/eco.tcl``, ``ECO_BALANCE_*``): partition clock pins
+  397.6 ps + partition insertion 240.4 ps + 25 ps for the early derate on
+  the register tree, against the top registers' 574.8 ps: +88.2 ps, four
+  BUFx12 stages after the four that the tree step had put ahead of the
+  register tree;
+- 16 clock nets whose sinks read over 55 ps at SS (sign-off's limit is
+  60 ps at TT, which reads about 0.87 times SS here) get a stronger driver
+  (BUFx8 to BUFx12, BUFx12 to BUFx16f) and a rule of twice the width and
+  spacing for the global route; worst before: 112.3 ps at
+  ``clkbuf_leaf_9_clk_regs/A``, 93.0 ps at
+  ``g_boundary[0].map_rdata[54]/CLK``;
+- the result-SRAM clock buffers get a feed buffer of their own (they hung
+  on a tree net with 8 other loads);
+- a buffer beside ``u_channel0/cfg_rdata[31]``, whose load read 525.2 ps;
+- the reset ports' 1 ns bound (``constraints/trn_top/interfaces.sdc``)
+  applies in mission mode only: in shift mode the reference register's
+  clock arrival and the 300 ps outside left under 100 ps for the wire.
+
+The stage's scan-port step, which moves the top's chain ports to their
+chains' ends, was switched off for the top (``ECO_SCAN_PORTS_FOLLOW``): on
+the first try it moved no pin, took their buffers off, and three of its
+new buffers failed the placement check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - ECO stage (4 minutes)
+     - repair at 105 ps: 187 slew nets, 226 buffers, 7 resized; setup left
+       only on ``u_channel*/scan_en`` (-79.2 ps, a path of the flow's SDC
+       alone); 429 hold buffers, worst hold +15.0 ps (flow SDC, both
+       corners)
+   * - global route (47 minutes)
+     - 363,296 um, no overflow. The stage's SDC carried its 105 ps limit,
+       so the step's repair (20% margin) worked to 84 ps: 1,077 slew nets,
+       1,272 buffers, 450 resized. Setup repair left 20 endpoints, all
+       ``scan_en`` (flow only). Hold repair: 1,646 endpoints under the
+       15 ps margin, 2,052 hold buffers; ``g_boundary[2].map_rdata[8]``
+       stayed at -16.6 ps (FF)
+   * - judged at global route (OpenROAD session, func SDC, SS, the step's
+       parasitics)
+     - setup -1.8 ps (``phy_reg_data[9]``), hold +24.2 ps;
+       ``phy_rdata`` hold into ``u_channel2`` +92.7 ps (-47.1 ps at
+       sign-off of run 5); register tree 737.5 ps against partition pins
+       420.3 + 265.4 ps; 71 clock pins over 55 ps on this estimate (the
+       wide rule is not in it); transition: the buffer at
+       ``u_channel0/cfg_rdata[31]`` drives 376 um to its register
+       (811.9 ps, a constant net that the resizer leaves), and a new
+       repair buffer drives 257 um to ``u_centering.u_ring_gate`` ENA
+       (620.5 ps)
+   * - first detailed route (10 threads)
+     - 9,135, 1,738, 1,125, 252, 190, 168, 153, 142, 135 violations; from
+       the fourth iteration on all of them rectangles-only errors on M4
+       and M5 of the widened clock nets. Stopped after 1 h 35 min
+   * - second detailed route (14 threads, from the same global route)
+     - the widened nets keep double spacing at the layers' own width
+       (``flow/common/pre_detail_route.tcl``); see below
+
+The patch stage (``flow/common/eco_patch.tcl``, variant ``patch``) is
+written for what the routed result still misses: repair_design at 120 ps,
+repeater chains for pins the resizer leaves (the constant partition
+output), a repeater midway for far clock sinks, hold without margin, and
+detailed routing of the changed nets only. It was tried on run 5's routed
+database: its edits and placement ran (1 repeater chain, 17 clock
+repeaters); with hold repair it added 4,261 hold buffers, whose 8,203 nets
+the incremental global route had not finished after 50 minutes (stopped);
+without hold repair, 140 nets had their global routes at once. Its
+detailed routing was not completed on any database.

@@ -102,6 +102,7 @@ KLayout.
 | `make coverage` | `signoff run --only coverage` on both levels |
 | `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
+| `make trn_top-patch` | the patch stage `flow/common/eco_patch.tcl` on the top's routed ECO result (variant `patch`): transition and clock-slew repairs with detailed routing of the changed nets only; written and tried on an earlier database, not yet routed through, and not part of `make signoff` |
 | `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
