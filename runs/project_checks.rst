@@ -125,3 +125,47 @@ clock slew.
        2), SLVT 3.42%, channels between the partitions 9.888 um
    * - scan shift, both levels; four-state reset
      - pass
+
+Run 4: top ECO run 6 and partition ECO run 6
+============================================
+
+``make project-checks`` (variant ``eco`` at both levels, the defaults) on
+the top's ECO run 6 (runs/top_routed.rst) and the partition's ECO run 6.
+Result: ``make`` fails, on flat timing, the top's layout figures and clock
+slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fail. Every ``phy_rdata`` bit now meets setup and hold (worst hold
+       +2.7 ps at SS into ``u_channel2``, -12.8 ps in run 3) and every
+       ``phy_wdata`` bit its budget; setup passes in both modes (func SS
+       +76.0 ps, shift SS +846.2 ps, -68.1 ps in run 3 on ``rst_n``).
+       Worst hold -13.8 ps at SS and -5.8 ps at FF in func mode,
+       ``scan_in[42]`` to ``u_centering.u_run_scan.g_lane[6].open_start[0]``
+       (its scan input). Port registers within +-30 ps of the mean: fail
+       at SS on all four partitions (up to +41.3 ps, ``u_channel2``, 142
+       registers outside), at FF on ``u_channel2`` only (+32.7 ps, 97
+       outside). Spread across the partitions 46.5 ps at SS and 33.9 ps at
+       FF (limit 60 ps)
+   * - clock slew
+     - fail: ``clk`` 73 of 37,610 tree pins over 80 ps at SS, worst
+       124.9 ps at ``g_boundary[2].u_input_gate.u_cell/CLK`` (a BUFx16f
+       leaf driving 186 um to three clock gates); 52 over at FF (120.3 ps);
+       ``mgmt_clk`` passes (65.7 ps)
+   * - layout figures, top
+     - fail: hold buffers 10.93% of cell area (473.6 um2, 6,481 cells;
+       limit under 10%, 7.38% in run 3); the global-route step added
+       2,052 of them for 1,646 endpoints under its 15 ps margin, after
+       the register tree was delayed by 88 ps (its worst endpoint
+       ``g_boundary[2].map_rdata[8]``, a partition output; the other
+       endpoints were not listed by the step). SLVT
+       4.13% and the 9.888 um channels pass
+   * - layout figures, partition
+     - pass (as in run 3)
+   * - scan shift, both levels; four-state reset; Gray pointers
+     - pass (46 chains at the top, 4,011 bits for each partition copy;
+       ``make check-gray`` proves both pointers)

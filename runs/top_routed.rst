@@ -391,7 +391,12 @@ new buffers failed the placement check.
        and M5 of the widened clock nets. Stopped after 1 h 35 min
    * - second detailed route (14 threads, from the same global route)
      - the widened nets keep double spacing at the layers' own width
-       (``flow/common/pre_detail_route.tcl``); see below
+       (``flow/common/pre_detail_route.tcl``): 8,487, 1,302, 690, 15, 3,
+       3, 0 violations; 58 minutes, 21.7 GB; 315,347 um of wire
+   * - final report and GDS (``do-5_3_fillcell`` to ``do-gds``)
+     - 33,965 cells (fill, taps and macros aside), 16,362 repair buffers,
+       741 clock buffers, 4,694 flops; the flow's IR estimate 0.38%;
+       26 minutes, most of it the drop analysis
 
 The patch stage (``flow/common/eco_patch.tcl``, variant ``patch``) is
 written for what the routed result still misses: repair_design at 120 ps,
@@ -403,3 +408,38 @@ repeaters); with hold repair it added 4,261 hold buffers, whose 8,203 nets
 the incremental global route had not finished after 50 minutes (stopped);
 without hold repair, 140 nets had their global routes at once. Its
 detailed routing was not completed on any database.
+
+Whole sign-off run of ECO run 6
+-------------------------------
+
+``signoff run signoff/trn_top.toml -j 14 --record`` (variants ``eco`` at
+both levels, the defaults). Groups as they ended:
+
+- pass: lock, size, design, structure, equiv, bench (16 of 16), coverage,
+  parasitics, corners, crossings (7 of 7), placement, gatesim (24 of 24),
+  power, rtl, mutants, grid, macros, exceptions, constrained (19 of 19),
+  lvs, sdc.
+- slack: setup passes in every mode and corner (``rst_n`` in shift mode
+  now has the shift clock's bound); hold fails on one endpoint only,
+  ``scan_in[42]`` to ``u_centering.u_run_scan.g_lane[6].open_start[0]``
+  (its scan input), -1.2 ps at SS and -0.5 ps at FF, in both modes.
+  ``phy_rdata`` into the partitions, -47.1 ps in run 5, passes. The
+  ``setup*`` pending row was stale and is removed.
+- electrical: 62 pins over 150 ps at SS, 13 at TT and FF. Worst
+  ``g_boundary[0].cfg_rdata[31]/D`` 646.1 ps: the ECO stage's buffer stands
+  beside the partition pin, and its register 376 um away, on a net that
+  case analysis holds at 0 and that the resizer therefore leaves; then
+  ``g_boundary[3].cfg_rdata[31]/D`` 276.0 ps, ``u_centering.u_ring_gate``
+  ENA 229.3 ps (a repair buffer of the global-route step, 257 um away),
+  and scan-enable pins of ``g_boundary[2]`` and ``u_mgmt.u_framer``
+  registers at 150 to 176 ps.
+- clocks: 14 of 16 items pass; slew 95.5 ps at TT (limit 60 ps) at
+  ``g_boundary[0].map_rdata[34]/CLK``, 7 of 4,694 clock pins (15 in run
+  5, worst 81.1 ps). The stronger drivers did not bring the
+  ``g_boundary[0]`` input registers' net under the limit, and the wide
+  rule did not reach the detailed route.
+
+The patch stage is the next step: repeater chains for the constant
+partition outputs, repair_design at 120 ps on the routed parasitics for
+the scan-enable nets, a midway repeater on the far clock sinks, and hold
+repair without margin, each routed incrementally.

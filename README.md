@@ -15,14 +15,14 @@ SRAMs, management, sequencer, centering).
 The design is **not signed off** as a whole. This revision holds the
 specification, the full RTL at `NUM_SOURCES = 3` (frozen), the reference
 model and a testbench that passes all its runs and the mutant bars, the
-constraints by mode, and both levels routed to GDS. The partition, through
-its ECO stage (which repairs on the routed database's parasitics and routes
-the level again), is **SIGNOFF PASS**. The top, routed with no router
-violation, fails its whole sign-off run on transition, hold into the
-partitions, one shift setup path and clock slew at TT, as
-`signoff/pending` and the table below say; its ECO stage has not been run,
-so its sign-off run judged the routed variant `base` (`-D variant=base`).
-`runs/` records each run.
+constraints by mode, and both levels routed to GDS through their ECO
+stages, which repair on the routed database's parasitics and route the
+level again. The partition is **SIGNOFF PASS**. The top's ECO run 6,
+routed with no router violation, fails its whole sign-off run on
+transition (62 pins at SS), one hold endpoint on a scan input (-1.2 ps)
+and clock slew at TT (7 pins), as `signoff/pending` and the table below
+say. A patch stage for these (`make trn_top-patch`) is written and has not
+been routed through. `runs/` records each run.
 
 ## Targets and results
 
@@ -43,14 +43,14 @@ table of runs and a record of each.
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
-| Whole sign-off run, top | SIGNOFF PASS | FAIL on routed run 5 (variant `base`, its ECO stage not run): 25 groups pass (lock, size, structure, design, crossings, equiv, placement, bench, parasitics, power, corners, coverage, grid, gatesim, macros, lvs, exceptions, constrained, sdc, routing, mutants, rtl, drc, levels, goals) and ir passes on its figure (1.10%); fail electrical (31 pins over 150 ps at SS, worst a constant partition output into `g_boundary[0].cfg_rdata[31]` 523.4 ps), slack (`phy_rdata` hold into `u_channel2` -47.1 ps at SS; `rst_n` shift setup -3.0 ps), clocks (15 pins at up to 81.1 ps at TT); drc passes (0 violations on 414 of 2,070 windows) | runs/top_routed.rst, run 5 |
+| Whole sign-off run, top | SIGNOFF PASS | FAIL on ECO run 6 (variant `eco`): slack fails only on `scan_in[42]` hold (-1.2 ps at SS, 1 of 12,281 endpoints; `phy_rdata` hold -47.1 ps in run 5 now passes, and setup passes in both modes); electrical 62 pins over 150 ps at SS (worst the constant `g_boundary[0].cfg_rdata[31]` 646.1 ps); clocks 95.5 ps at TT on 7 pins; see runs/top_routed.rst for every group | runs/top_routed.rst, ECO run 6 |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
 | IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10% (VDD) and 1.03% (VSS), sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, run 5 |
-| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71%; top 7.38% and 3.42% (all pass) | runs/project_checks.rst, run 3 |
-| Clock slew | 80 ps | partition passes the sign-off clocks group (21.3 ps at TT); top `clk` 114.0 ps worst at the result-SRAM clock feed, 89 pins over at SS (fail), sign-off 81.1 ps at TT (limit 60) on 15 pins | runs/project_checks.rst, run 3; runs/top_routed.rst, run 5 |
-| Top routing | no overflow, no DRC | global route no overflow (3.5% usage, 359,777 um); detailed route 0 violations, 310,074 um | runs/top_routed.rst, run 5 |
-| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew | scan shift pass at both levels (10 and 46 chains); four-state reset pass; layout figures pass at both levels; fail: flat timing (`phy_rdata` hold into three partitions, worst -12.8 ps; port registers beyond +-30 ps of the mean; `rst_n` shift setup -68.1 ps), clock slew (top) | runs/project_checks.rst, run 3 |
-| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 52.3 ps at SS, 43.3 ps at FF (pass); the partition clock pins 11.6 ps apart at global route | runs/project_checks.rst, run 3; runs/top_routed.rst, run 5 |
+| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 10.93% (fail, 2,052 added by the ECO's global-route step) and 4.13% | runs/project_checks.rst, run 4 |
+| Clock slew | 80 ps | partition passes the sign-off clocks group (21.3 ps at TT); top `clk` 124.9 ps worst at `g_boundary[2].u_input_gate`, 73 pins over at SS (fail), sign-off 95.5 ps at TT (limit 60) on 7 pins | runs/project_checks.rst, run 4; runs/top_routed.rst, ECO run 6 |
+| Top routing | no overflow, no DRC | ECO run 6: global route no overflow (363,296 um); detailed route 0 violations, 315,347 um | runs/top_routed.rst, ECO run 6 |
+| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers | scan shift pass at both levels (10 and 46 chains); four-state reset pass; Gray pointer proof pass; layout figures pass for the partition, fail for the top (hold buffers 10.93%); flat timing fails only on `scan_in[42]` hold (-13.8 ps at SS) and the +-30 ps port-register band (up to +41.3 ps); every `phy_rdata` and `phy_wdata` bit passes; clock slew fails (top) | runs/project_checks.rst, run 4 |
+| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 46.5 ps at SS, 33.9 ps at FF (pass); the register tree balanced on routed parasitics to the partitions' arrival + 25 ps | runs/project_checks.rst, run 4; runs/top_routed.rst, ECO run 6 |
 
 Figures are from the runs of the commit that added this table; placement
 figures are before the clock tree, so hold and slew are not yet meaningful.
