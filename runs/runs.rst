@@ -187,3 +187,14 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - 29,963
      - top_routed.rst
+   * - ECO run 6 (register tree balanced on routed parasitics, clock drivers, reset bound), whole sign-off run
+     - trn_top
+     - routed, GDS (variant eco)
+     - +72.7 (sign-off)
+     - 0
+     - -1.2 (sign-off, SS, one scan input)
+     - 0
+     - 0 (router and deck)
+     - 202,500 die
+     - 33,965
+     - top_routed.rst

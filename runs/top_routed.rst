@@ -415,10 +415,17 @@ Whole sign-off run of ECO run 6
 ``signoff run signoff/trn_top.toml -j 14 --record`` (variants ``eco`` at
 both levels, the defaults). Groups as they ended:
 
+- verdict: SIGNOFF FAIL trn_top, 26 groups passed; failed: slack; open:
+  clocks, electrical (54 minutes at 14 cores, drc most of it).
 - pass: lock, size, design, structure, equiv, bench (16 of 16), coverage,
   parasitics, corners, crossings (7 of 7), placement, gatesim (24 of 24),
   power, rtl, mutants, grid, macros, exceptions, constrained (19 of 19),
-  lvs, sdc.
+  lvs, sdc, ir (1.10%, limit 2%), routing (6 of 6), drc (0 violations of
+  the judged rules on 414 of 2,070 windows; 301,880 markers in the 16
+  rules that the tool does not judge), levels, goals (272 cycles a point).
+- figures (runs/signoff.csv): setup +72.7 ps at SS, mean clk arrival at
+  the top's registers 630.9 ps at SS (partition pins plus insertion about
+  640 ps), port skew 28.4 ps, 33,965 cells, 315,347 um of wire.
 - slack: setup passes in every mode and corner (``rst_n`` in shift mode
   now has the shift clock's bound); hold fails on one endpoint only,
   ``scan_in[42]`` to ``u_centering.u_run_scan.g_lane[6].open_start[0]``

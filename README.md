@@ -43,9 +43,9 @@ table of runs and a record of each.
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
-| Whole sign-off run, top | SIGNOFF PASS | FAIL on ECO run 6 (variant `eco`): slack fails only on `scan_in[42]` hold (-1.2 ps at SS, 1 of 12,281 endpoints; `phy_rdata` hold -47.1 ps in run 5 now passes, and setup passes in both modes); electrical 62 pins over 150 ps at SS (worst the constant `g_boundary[0].cfg_rdata[31]` 646.1 ps); clocks 95.5 ps at TT on 7 pins; see runs/top_routed.rst for every group | runs/top_routed.rst, ECO run 6 |
+| Whole sign-off run, top | SIGNOFF PASS | FAIL on ECO run 6 (variant `eco`), 26 groups pass (drc 0 violations, ir 1.10%, routing, lvs among them): slack fails only on `scan_in[42]` hold (-1.2 ps at SS, 1 of 12,281 endpoints; `phy_rdata` hold -47.1 ps in run 5 now passes, and setup passes in both modes); electrical 62 pins over 150 ps at SS (worst the constant `g_boundary[0].cfg_rdata[31]` 646.1 ps); clocks 95.5 ps at TT on 7 pins; see runs/top_routed.rst for every group | runs/top_routed.rst, ECO run 6 |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
-| IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10% (VDD) and 1.03% (VSS), sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, run 5 |
+| IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10%, sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, ECO run 6 |
 | Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 10.93% (fail, 2,052 added by the ECO's global-route step) and 4.13% | runs/project_checks.rst, run 4 |
 | Clock slew | 80 ps | partition passes the sign-off clocks group (21.3 ps at TT); top `clk` 124.9 ps worst at `g_boundary[2].u_input_gate`, 73 pins over at SS (fail), sign-off 95.5 ps at TT (limit 60) on 7 pins | runs/project_checks.rst, run 4; runs/top_routed.rst, ECO run 6 |
 | Top routing | no overflow, no DRC | ECO run 6: global route no overflow (363,296 um); detailed route 0 violations, 315,347 um | runs/top_routed.rst, ECO run 6 |
