@@ -450,3 +450,26 @@ The patch stage is the next step: repeater chains for the constant
 partition outputs, repair_design at 120 ps on the routed parasitics for
 the scan-enable nets, a midway repeater on the far clock sinks, and hold
 repair without margin, each routed incrementally.
+
+Patch run 1 on ECO run 6 (not finished)
+---------------------------------------
+
+``make -f flow/flow.mk build/trn_top/results/asap7/trn_top/patch/6_final.gds
+FLOW_CORES=14``, started once the sign-off run above had ended. The
+stage's edits on the extracted parasitics:
+
+- repair_design at 120 ps: 8 nets (the scan-enable nets among them),
+  9 buffers;
+- repeater chains: ``g_boundary[3].cfg_rdata[31]`` (276.9 ps, 202 um,
+  4 repeaters) and ``g_boundary[0].cfg_rdata[31]`` (646.1 ps, 378 um,
+  7 repeaters);
+- 11 clock repeaters, on the nets whose sinks read over 55 ps at SS
+  (worst ``clknet_leaf_7_clk`` 120.0 ps, then the ``g_boundary[0]`` input
+  net 99.6 ps);
+- 2 hold buffers; 55 nets routed again.
+
+The incremental global route took no measurable time. Detailed routing
+of the 55 nets, around the kept wires, read 1,145 violations after its
+first pass (22 minutes at 14 threads, 22 GB) and was in its second pass
+when this revision was recorded; the run had not finished, and no
+database of the variant ``patch`` exists yet.
