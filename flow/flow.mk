@@ -87,10 +87,11 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 
 # PATCH
-# Where a level's ECO result still misses transition on its extracted
-# parasitics (the top), flow/common/eco_patch.tcl mends it in the variant
-# patch and routes only the nets that changed; the flow's own fill, final
-# report and GDS steps follow.
+# Where a level's ECO result still misses transition, clock slew or hold on
+# its extracted parasitics (the top), flow/common/eco_patch.tcl mends it in
+# the variant patch and routes again, only the nets that changed or the
+# whole level (PATCH_REROUTE); the flow's own fill, final report and GDS
+# steps follow.
 PATCH_VARIANT = patch
 
 .PHONY: trn_top-patch
@@ -98,7 +99,7 @@ trn_top-patch:
 	$(MAKE) -f flow/flow.mk trn_top-eco
 	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds
 
-$(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds: $(call results_of,trn_top,$(ECO_VARIANT))/6_final.gds flow/common/eco_patch.tcl
+$(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds: $(call results_of,trn_top,$(ECO_VARIANT))/6_final.gds flow/common/eco_patch.tcl flow/trn_top/config.mk
 	mkdir -p $(call results_of,trn_top,$(PATCH_VARIANT))
 	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.odb $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.odb
 	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.sdc $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.sdc

@@ -17,6 +17,11 @@
 #   farther than 30 um from their driver get a repeater midway between the
 #   driver and their centre, which halves the wire that each driver sees.
 #   Hold is then repaired without margin.
+# - hold buffers that the global-route step left on paths with far more
+#   hold slack than they need (PATCH_HOLD_REMOVE_MAX, PATCH_HOLD_KEEP), and
+#   listed endpoints that sign-off reads under 0 (PATCH_HOLD_PINS).
+# PATCH_REROUTE=full routes the whole level again (global and detailed)
+# where the patch touches too many nets for the incremental global route.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_patch_source.odb 5_patch_source.sdc
 set block [ord::get_db_block]
@@ -71,7 +76,61 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
+# PATCH_REROUTE: incremental routes only the changed nets around the kept
+# wires; full takes every signal wire off and routes the whole level again
+# (global, then detailed), for patches that touch too many nets for the
+# incremental global route
+set full_reroute [expr {[info exists ::env(PATCH_REROUTE)] && $::env(PATCH_REROUTE) eq "full"}]
+if {!$full_reroute} {
+  global_route -start_incremental
+}
+
+# SURPLUS HOLD BUFFERS
+# The global-route step repaired hold on its own estimate, before the
+# register tree's last balance on routed parasitics; many of its buffers
+# now sit on paths with far more hold slack than their delay (ECO run 6:
+# 2,700 of 6,481 over 55 ps). A buffer goes when the hold slack through it,
+# less its own delay at the slow corner (the larger), stays at least
+# PATCH_HOLD_KEEP ps; the most slack first, up to PATCH_HOLD_REMOVE_MAX,
+# with timing updated after each. A merged net keeps only its own side's
+# parasitics, which reads less wire delay and so less hold slack.
+proc pin_delay {from to} {
+  set rise [expr {[get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]}]
+  set fall [expr {[get_property $to arrival_max_fall] - [get_property $from arrival_max_fall]}]
+  return [expr {max($rise, $fall)}]
+}
+set removed_hold 0
+if {[info exists ::env(PATCH_HOLD_REMOVE_MAX)] && $::env(PATCH_HOLD_REMOVE_MAX) > 0} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      set y [get_pins [$inst getName]/Y]
+      lappend candidates [list [$inst getName] [get_property $y slack_min]]
+    }
+  }
+  utl::info FLW 977 "[llength $candidates] hold buffers"
+  foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+    if {$removed_hold >= $::env(PATCH_HOLD_REMOVE_MAX)} {
+      break
+    }
+    set name [lindex $candidate 0]
+    set a [get_pins $name/A]
+    set y [get_pins $name/Y]
+    set slack [get_property $y slack_min]
+    set delay [pin_delay $a $y]
+    if {$slack - $delay < $::env(PATCH_HOLD_KEEP)} {
+      continue
+    }
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+      utl::warn FLW 978 "$name was not removed"
+      continue
+    }
+    incr removed_hold
+  }
+  utl::info FLW 979 "$removed_hold hold buffers removed"
+  report_worst_slack -min
+}
 
 # DATA PINS
 set_max_transition $::env(PATCH_SLEW) [current_design]
@@ -186,8 +245,48 @@ utl::info FLW 973 "$chain data repeater chains, $split clock repeaters"
 # A clock repeater delays its sinks by a stage less half a wire; hold misses
 # that this opens are mended, without margin, so that the patch stays small
 repair_timing -hold -hold_margin 0 -verbose
+# PATCH_HOLD_PINS: endpoints that sign-off reads under 0 while this
+# session, with both corners loaded, reads them over, each given a buffer
+# of its own in front of the pin
+set hold_pin_count 0
+if {[info exists ::env(PATCH_HOLD_PINS)]} {
+  # Names as sign-off writes them, without the database's escapes
+  set wanted [dict create]
+  foreach name $::env(PATCH_HOLD_PINS) {
+    dict set wanted $name ""
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set plain [string map {\\ ""} [$iterm getName]]
+      if {[dict exists $wanted $plain]} {
+        dict set wanted $plain $iterm
+      }
+    }
+  }
+  dict for {plain iterm} $wanted {
+    if {$iterm eq ""} {
+      error "PATCH_HOLD_PINS: no pin $plain"
+    }
+    set name [$iterm getName]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
+      -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+      -buffer_name hold_patch_$hold_pin_count -net_name hold_patch_${hold_pin_count}_net
+    utl::info FLW 980 [format "%s: hold slack %.1f ps here; buffer hold_patch_%d" $name \
+      [get_property [get_pins $name] slack_min] $hold_pin_count]
+    incr hold_pin_count
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
+
+# PATCH_DRY_RUN=1 stops here, after the edits and their timing, and
+# writes nothing
+if {[info exists ::env(PATCH_DRY_RUN)] && $::env(PATCH_DRY_RUN)} {
+  report_check_types -max_slew -violators
+  utl::info FLW 981 "dry run: $removed_hold hold buffers removed, $hold_pin_count added at listed pins; nothing written"
+  exit 0
+}
 
 # PLACEMENT
 # Cells that were there with the same master keep their places
@@ -257,18 +356,68 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+if {$full_reroute} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  utl::info FLW 974 "[dict size $changed] nets changed; all $rerouted signal nets routed again"
+  global_connect
+  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) :
+    "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
+  global_route -congestion_report_file $::env(REPORTS_DIR)/5_patch_congestion.rpt {*}$route_args
+} else {
+  foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 974 "[dict size $changed] nets routed again"
+  global_connect
+  global_route -end_incremental
+}
+# The flow's own detailed-route arguments and antenna rounds
+# (scripts/detail_route.tcl of the flow)
+set route_args ""
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+append route_args " -verbose 1 -drc_report_iter_step 5"
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_patch_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
+if {$full_reroute && [info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_DETAIL_ROUTE_TCL)
+}
+detailed_route {*}$route_args
+if {[info exists ::env(MAX_REPAIR_ANTENNAS_ITER_DRT)] && $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) ne ""} {
+  set antenna_rounds 0
+  while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr antenna_rounds
   }
 }
-utl::info FLW 974 "[dict size $changed] nets routed again"
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_patch_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -or_seed 1 -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/5_patch_antennas.log
 if {![design_is_routed]} {
   error "Design has unrouted nets."
 }
