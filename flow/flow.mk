@@ -92,24 +92,30 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 # the variant patch and routes again, only the nets that changed or the
 # whole level (PATCH_REROUTE); the flow's own fill, final report and GDS
 # steps follow.
-PATCH_VARIANT = patch
+PATCH_VARIANT = patch2
 
 .PHONY: trn_top-patch
 trn_top-patch:
 	$(MAKE) -f flow/flow.mk trn_top-eco
 	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds
 
-$(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds: $(call results_of,trn_top,$(ECO_VARIANT))/6_final.gds flow/common/eco_patch.tcl flow/trn_top/config.mk
-	mkdir -p $(call results_of,trn_top,$(PATCH_VARIANT))
-	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.odb $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.odb
-	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.sdc $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.sdc
-	cp $(call results_of,trn_top,$(ECO_VARIANT))/6_final.spef $(call results_of,trn_top,$(PATCH_VARIANT))/5_patch_source.spef
-	rm -f $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.odb
-	$(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(PATCH_VARIANT) RUN_SCRIPT=flow/common/eco_patch.tcl \
+# A round (variant $(1)) on the routed result of the variant $(2), with the
+# settings in flow/trn_top/$(1).mk
+define patch_round
+$$(call results_of,trn_top,$(1))/6_final.gds: $$(call results_of,trn_top,$(2))/6_final.gds flow/common/eco_patch.tcl flow/trn_top/$(1).mk
+	mkdir -p $$(call results_of,trn_top,$(1))
+	cp $$(call results_of,trn_top,$(2))/6_final.odb $$(call results_of,trn_top,$(1))/5_patch_source.odb
+	cp $$(call results_of,trn_top,$(2))/6_final.sdc $$(call results_of,trn_top,$(1))/5_patch_source.sdc
+	cp $$(call results_of,trn_top,$(2))/6_final.spef $$(call results_of,trn_top,$(1))/5_patch_source.spef
+	rm -f $$(call results_of,trn_top,$(1))/5_route.odb
+	$$(ORFS) $$(call orfs_args,trn_top) FLOW_VARIANT=$(1) RUN_SCRIPT=flow/common/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=5_patch run
-	test -s $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.odb
-	$(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(PATCH_VARIANT) do-finish do-gds
-	test -s $@
+	test -s $$(call results_of,trn_top,$(1))/5_route.odb
+	$$(ORFS) $$(call orfs_args,trn_top) FLOW_VARIANT=$(1) do-finish do-gds
+	test -s $$@
+endef
+$(eval $(call patch_round,patch,$(ECO_VARIANT)))
+$(eval $(call patch_round,patch2,patch))
 
 # PARTITION VIEWS
 # Abstract LEF and one Liberty model a corner, from the partition after its

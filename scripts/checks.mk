@@ -7,8 +7,9 @@
 CHECKS_DIR ?= build/checks_sta
 CHECKS_STAGE ?= final
 CHECKS_VARIANT ?= base
-# Routed results of each level come from the variant that its ECO writes
-CHECKS_TOP_FINAL ?= eco
+# Routed results of each level come from the variant that its last stage
+# writes: the patch at the top, the ECO stage in the partition
+CHECKS_TOP_FINAL ?= patch
 CHECKS_CHANNEL_FINAL ?= eco
 CHECKS_THREADS ?= 4
 CHECKS_MODES ?= func shift

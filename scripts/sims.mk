@@ -10,9 +10,9 @@ CELL_VERILOG ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 SCAN_SHIFT = python3 scripts/scan_shift.py
 SIM_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# Stages after routing (6_*) come from the variant that each level's ECO
-# writes
-SIM_TOP_FINAL ?= eco
+# Stages after routing (6_*) come from the variant that each level's last
+# stage writes: the patch at the top, the ECO stage in the partition
+SIM_TOP_FINAL ?= patch
 SIM_CHANNEL_FINAL ?= eco
 sim_results = build/$(1)/results/asap7/$(1)/$(if $(filter 6_%,$(2)),$(if $(filter trn_top,$(1)),$(SIM_TOP_FINAL),$(SIM_CHANNEL_FINAL)),$(SIM_VARIANT))
 CELL_MODELS = $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*.v) $(CELL_VERILOG)/empty.v \

@@ -1,10 +1,11 @@
 include = "signoff/trn_top.limits.toml"
 design = "designs/trn_top.json"
 
-# The routed layout comes from the ECO stage (variant eco); -D variant=base
-# judges the routed layout before it
+# The routed layout comes from the patch on the ECO stage's result (variant
+# patch); -D variant=eco judges the ECO stage's layout, -D variant=base the
+# one before it
 [vars]
-variant = "eco"
+variant = "patch"
 channel_variant = "eco"
 
 [files]

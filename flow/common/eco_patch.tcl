@@ -39,6 +39,10 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -violators
 
+# Cells and nets that a later round adds carry its variant's name, apart
+# from those of the variant patch (the first round)
+set ::name_tag [expr {$::env(FLOW_VARIANT) eq "patch" ? "" : "$::env(FLOW_VARIANT)_"}]
+
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
 }
@@ -170,8 +174,8 @@ foreach net [$block getNets] {
       set y [expr {int($from_y + ($to_y - $from_y) * $along)}]
       set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$repeater_master getWidth])}]
       set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$repeater_master getHeight])}]
-      set repeater [odb::dbInst_create $block $repeater_master patch_repeat_${chain}_$k]
-      set out [odb::dbNet_create $block patch_repeat_${chain}_${k}_net]
+      set repeater [odb::dbInst_create $block $repeater_master patch_repeat_${::name_tag}${chain}_$k]
+      set out [odb::dbNet_create $block patch_repeat_${::name_tag}${chain}_${k}_net]
       [$repeater findITerm A] connect $feed
       [$repeater findITerm Y] connect $out
       $repeater setLocation $x $y
@@ -185,9 +189,10 @@ foreach net [$block getNets] {
 }
 
 # CLOCK PINS
+# An empty PATCH_CLOCK_SLEW leaves the clock nets as they are
 set clock_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set split 0
-foreach net [$block getNets] {
+foreach net [expr {[info exists ::env(PATCH_CLOCK_SLEW)] && $::env(PATCH_CLOCK_SLEW) ne "" ? [$block getNets] : {}}] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
@@ -221,8 +226,8 @@ foreach net [$block getNets] {
   set centre_y [expr {$sum_y / [llength $far]}]
   set x [expr {min(max(($from_x + $centre_x) / 2, [$core xMin]), [$core xMax] - [$clock_master getWidth])}]
   set y [expr {min(max(($from_y + $centre_y) / 2, [$core yMin]), [$core yMax] - [$clock_master getHeight])}]
-  set repeater [odb::dbInst_create $block $clock_master patch_clock_repeat_$split]
-  set out [odb::dbNet_create $block patch_clock_repeat_${split}_net]
+  set repeater [odb::dbInst_create $block $clock_master patch_clock_repeat_${::name_tag}$split]
+  set out [odb::dbNet_create $block patch_clock_repeat_${::name_tag}${split}_net]
   $out setSigType CLOCK
   if {[$net getNonDefaultRule] ne "NULL"} {
     $out setNonDefaultRule [$net getNonDefaultRule]
@@ -244,10 +249,12 @@ utl::info FLW 973 "$chain data repeater chains, $split clock repeaters"
 # HOLD
 # A clock repeater delays its sinks by a stage less half a wire; hold misses
 # that this opens are mended, without margin, so that the patch stays small
-repair_timing -hold -hold_margin 0 -verbose
-# PATCH_HOLD_PINS: endpoints that sign-off reads under 0 while this
-# session, with both corners loaded, reads them over, each given a buffer
-# of its own in front of the pin
+set hold_margin [expr {[info exists ::env(PATCH_HOLD_MARGIN)] ? $::env(PATCH_HOLD_MARGIN) : 0}]
+repair_timing -hold -hold_margin $hold_margin -verbose
+# PATCH_HOLD_PINS: endpoints that sign-off or the flat check reads under 0
+# while this session, with both corners loaded and the top's own registers
+# as the ports' reference, reads them over; each listing of a pin puts one
+# buffer in front of it
 set hold_pin_count 0
 if {[info exists ::env(PATCH_HOLD_PINS)]} {
   # Names as sign-off writes them, without the database's escapes
@@ -263,17 +270,19 @@ if {[info exists ::env(PATCH_HOLD_PINS)]} {
       }
     }
   }
-  dict for {plain iterm} $wanted {
+  foreach plain $::env(PATCH_HOLD_PINS) {
+    set iterm [dict get $wanted $plain]
     if {$iterm eq ""} {
       error "PATCH_HOLD_PINS: no pin $plain"
     }
     set name [$iterm getName]
     lassign [$iterm getAvgXY] found x y
+    set prefix hold_patch_${::name_tag}$hold_pin_count
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
       -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
-      -buffer_name hold_patch_$hold_pin_count -net_name hold_patch_${hold_pin_count}_net
-    utl::info FLW 980 [format "%s: hold slack %.1f ps here; buffer hold_patch_%d" $name \
-      [get_property [get_pins $name] slack_min] $hold_pin_count]
+      -buffer_name $prefix -net_name ${prefix}_net
+    utl::info FLW 980 [format "%s: hold slack %.1f ps here; buffer %s" $name \
+      [get_property [get_pins $name] slack_min] $prefix]
     incr hold_pin_count
   }
 }
