@@ -169,3 +169,50 @@ slew.
    * - scan shift, both levels; four-state reset; Gray pointers
      - pass (46 chains at the top, 4,011 bits for each partition copy;
        ``make check-gray`` proves both pointers)
+
+Run 5: top patch run 2 (first round) and partition ECO run 6
+============================================================
+
+``make project-checks`` with the top's variant ``patch`` (the first patch
+round, runs/top_routed.rst) and the partition's variant ``eco``, beside
+that round's whole sign-off run. Result: ``make`` fails, on flat timing
+and clock slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fail. Every ``phy_rdata`` and ``phy_wdata`` bit meets setup and
+       hold (worst ``phy_rdata`` hold +8.8 ps, at FF into ``u_channel1``).
+       Setup passes (func SS +40.4 ps, +76.0 in run 4). Hold fails on
+       five scan inputs' first registers: -34.8 ps at SS
+       (``scan_in[41]`` to ``u_mgmt.u_response_fifo.g_entry[13].word[27]``),
+       -29.0 (``scan_in[40]``), -20.6 (``scan_in[43]``), -11.8
+       (``scan_in[42]``), -12.8 ps at FF (``scan_in[44]``). The first round
+       removed hold buffers on paths that its own session read with 20 ps
+       to spare, against the top's own registers as the ports' reference;
+       this check takes the mean over all registers, 608.7 ps at SS. Also
+       -12.7 ps at FF from ``u_channel1/map_rdata[3]`` and -9.4 ps at FF
+       into ``g_boundary[1]`` (the clock repeater of sign-off's misses), and
+       -1.0 ps at FF in shift mode (``u_apply.channel[0]`` to
+       ``phy_reg_data[10]``). Port registers within +-30 ps of the mean:
+       fail on ``u_channel1`` and ``u_channel3`` (up to +35.7 ps at SS) and
+       in shift mode on ``u_channel0`` (-33.2 ps); the partitions' earliest
+       port registers now read 594 to 606 ps at SS, where run 4 had 612 to
+       621. Spread
+       across the partitions 50.2 ps at SS (limit 60 ps)
+   * - clock slew
+     - fail: ``clk`` 72 of 37,630 tree pins over 80 ps at SS, worst
+       110.2 ps at ``g_boundary[0].map_rdata[54]/CLK`` (the net that the
+       full reroute laid on M2 and M3); 64 of the 72 are the partition
+       copies' own tree pins (16 in each, up to 90.6 ps at
+       ``clkbuf_leaf_107_clk_regs/A``), as in run 4; ``mgmt_clk`` passes
+   * - layout figures, top
+     - pass: hold buffers 9.40% of cell area (400.9 um2, 5,484 cells;
+       10.93% in run 4), SLVT 4.25%, channels 9.888 um
+   * - layout figures, partition
+     - pass (as in run 3)
+   * - scan shift, both levels; four-state reset; Gray pointers
+     - pass

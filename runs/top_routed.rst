@@ -473,3 +473,84 @@ of the 55 nets, around the kept wires, read 1,145 violations after its
 first pass (22 minutes at 14 threads, 22 GB) and was in its second pass
 when this revision was recorded; the run had not finished, and no
 database of the variant ``patch`` exists yet.
+
+Patch run 2 on ECO run 6: first round, the whole top routed again
+----------------------------------------------------------------
+
+Patch run 1 was stopped. The stage now also removes hold buffers that the
+global-route step left on paths with far more hold slack than they need,
+buffers a listed scan-input endpoint, and routes the whole top again
+(``PATCH_REROUTE = full``), since removing buffers touches about a
+thousand nets. Settings in ``flow/trn_top/patch.mk``; command ``make -f
+flow/flow.mk build/trn_top/results/asap7/trn_top/patch/6_final.gds
+FLOW_CORES=14``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - hold buffers removed
+     - 1,000 of 6,481 (most slack first, each only while the path kept
+       20 ps of hold slack without it, with timing updated after each);
+       worst hold in the stage's own session still +7.8 ps
+   * - transition and clocks
+     - repair_design at 120 ps: 8 nets, 9 buffers, 1 cell resized;
+       repeater chains on the two constant ``cfg_rdata[31]`` nets (4 and
+       7 repeaters); 11 clock repeaters on the nets whose sinks read over
+       55 ps at SS
+   * - hold
+     - 2 hold buffers (margin 0); 1 buffer in front of
+       ``u_centering.u_run_scan.g_lane[6].open_start[0]/SI``
+       (``scan_in[42]``), which the session read at +12.1 ps
+   * - global route
+     - 1,056 nets changed; all 38,011 signal nets routed again: no
+       overflow, 368,176 um, 20 s
+   * - detailed route
+     - 8,412 violations after the first pass, 0 at the end; 51 min 41 s
+       at 14 threads, 23.7 GB at the peak; 315,473 um; 0 antenna
+       violations
+   * - fill, final report, GDS
+     - about 25 minutes
+
+Whole sign-off run on it: ``signoff run signoff/trn_top.toml -j 11
+--record --out build/signoff/trn_top`` (variant ``patch``), beside the
+project checks (runs/project_checks.rst, run 5).
+
+- pass: lock, size, structure, design, equiv, bench (16 of 16),
+  parasitics, corners, crossings, coverage, placement, gatesim (24 of 24),
+  power, grid, rtl, macros, mutants, lvs, exceptions, constrained, sdc,
+  ir (1.10% VDD, 1.03% VSS).
+- electrical: 4 pins over 150 ps at SS (62 in ECO run 6), 2 at TT, 1 at
+  FF: ``place22931/A`` 200.5 ps, ``place26187/A`` 197.7 ps,
+  ``rebuffer30235/A`` 155.7 ps, ``load_slew34960/Y`` 151.3 ps. The
+  constant ``cfg_rdata[31]`` nets and the scan-enable nets pass.
+- slack: setup passes everywhere; hold passes at SS and TT and fails at
+  FF in both modes: 13 of 12,281 endpoints, worst -9.4 ps
+  (``g_boundary[0].map_rdata[20]`` to ``g_boundary[1].cfg_rdata[21]``
+  SI), -26.3 ps in all. Every one ends on a ``g_boundary[1]`` register,
+  whose clock now passes ``patch_clock_repeat_1`` (21.9 ps at FF with its
+  32 fF of routed load). The stage's hold repair read that new net without
+  parasitics, so it saw the repeater's delay too small. ``scan_in[42]``
+  passes.
+- clocks: 105.0 ps at TT (limit 60) at ``g_boundary[0].map_rdata[54]/CLK``,
+  7 of 4,694 clock pins, all on ``clknet_3_5_0_g_boundary[0].input_clk``
+  (51.0 ps at SS in ECO run 6, 110.2 ps now). In the full reroute that
+  net went on M2 and M3 (33 and 21 segments, 2 on M4), where ECO run 6
+  had it up to M6; the slew is almost all wire, 105.0 ps at TT against
+  110.2 at SS.
+- routing (6 of 6), drc (0 violations of the judged rules on 414 of 2,070
+  windows; 302,464 markers in the 16 rules that the tool does not judge),
+  levels and goals (272 cycles a point) pass.
+- figures (runs/signoff.csv): setup +61.8 ps, cell area 4,265.7 um2,
+  315,470 um of wire, 288.3 mW.
+- verdict: SIGNOFF OPEN trn_top (not signed off), 26 groups passed; open:
+  slack, clocks, electrical, each under its row in signoff/pending (81
+  minutes at -j 11, beside the second round's routing).
+
+The second round (variant ``patch2``, ``flow/trn_top/patch2.mk``) starts
+from this result: repair_design at 120 ps, a midway repeater on the two
+clock nets still over 75 ps at SS, hold repair with 10 ps to spare on this
+round's extracted parasitics, buffers in front of the five scan inputs'
+first registers that the flat check reads failing, and routing of only
+the changed nets.
