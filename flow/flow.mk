@@ -89,9 +89,10 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 # PATCH
 # Where a level's ECO result still misses transition, clock slew or hold on
 # its extracted parasitics (the top), flow/common/eco_patch.tcl mends it in
-# the variant patch and routes again, only the nets that changed or the
-# whole level (PATCH_REROUTE); the flow's own fill, final report and GDS
-# steps follow.
+# rounds, each in a variant of its own on the previous round's result, and
+# routes again, only the nets that changed or the whole level
+# (PATCH_REROUTE); the flow's own fill, final report and GDS steps follow.
+# PATCH_VARIANT is the round that the top's sign-off run reads.
 PATCH_VARIANT = patch2
 
 .PHONY: trn_top-patch
@@ -116,6 +117,7 @@ $$(call results_of,trn_top,$(1))/6_final.gds: $$(call results_of,trn_top,$(2))/6
 endef
 $(eval $(call patch_round,patch,$(ECO_VARIANT)))
 $(eval $(call patch_round,patch2,patch))
+$(eval $(call patch_round,patch3,patch2))
 
 # PARTITION VIEWS
 # Abstract LEF and one Liberty model a corner, from the partition after its

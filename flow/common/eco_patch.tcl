@@ -246,6 +246,36 @@ foreach net [expr {[info exists ::env(PATCH_CLOCK_SLEW)] && $::env(PATCH_CLOCK_S
 }
 utl::info FLW 973 "$chain data repeater chains, $split clock repeaters"
 
+# RECONNECTIONS
+# PATCH_RECONNECT: pairs of a sink pin and a driver pin; the sink leaves its
+# net for the driver's. A clock sink that an earlier round put behind a
+# repeater goes back in front of it this way.
+if {[info exists ::env(PATCH_RECONNECT)] && $::env(PATCH_RECONNECT) ne ""} {
+  foreach {sink driver} $::env(PATCH_RECONNECT) {
+    set found [dict create]
+    foreach name [list $sink $driver] {
+      dict set found $name ""
+    }
+    foreach inst [$block getInsts] {
+      foreach iterm [$inst getITerms] {
+        set plain [string map {\\ ""} [$iterm getName]]
+        if {[dict exists $found $plain]} {
+          dict set found $plain $iterm
+        }
+      }
+    }
+    set sink_iterm [dict get $found $sink]
+    set driver_iterm [dict get $found $driver]
+    if {$sink_iterm eq "" || $driver_iterm eq "" || [$driver_iterm getNet] eq "NULL"} {
+      error "PATCH_RECONNECT: $sink or $driver not found"
+    }
+    set from [[$sink_iterm getNet] getName]
+    $sink_iterm disconnect
+    $sink_iterm connect [$driver_iterm getNet]
+    utl::info FLW 982 "$sink: from net $from to [[$driver_iterm getNet] getName]"
+  }
+}
+
 # HOLD
 # A clock repeater delays its sinks by a stage less half a wire; hold misses
 # that this opens are mended, without margin, so that the patch stays small
