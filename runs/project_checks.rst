@@ -216,3 +216,41 @@ and clock slew.
      - pass (as in run 3)
    * - scan shift, both levels; four-state reset; Gray pointers
      - pass
+
+Run 6: top patch run 3 (second round) and partition ECO run 6
+=============================================================
+
+``make project-checks`` with the top's variant ``patch2`` (now the
+default) and the partition's variant ``eco``, beside that round's whole
+sign-off run. Result: ``make`` fails, on flat timing and clock slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fail. Every ``phy_rdata`` and ``phy_wdata`` bit meets setup and
+       hold (worst ``phy_rdata`` hold +9.0 ps at SS into ``u_channel1``).
+       Setup passes (func SS +40.6 ps). The scan inputs' first registers
+       pass now. Hold fails in func mode only: -12.4 ps at SS
+       (``g_boundary[0].pt_check`` to ``g_boundary[1].pt_beats[3]``) and
+       -23.4 ps at FF (``u_channel1/map_rdata[46]`` to
+       ``g_boundary[1].map_rdata[46]``), the endpoints that sign-off also
+       reads failing (-15.9 ps at FF there). Port registers within +-30 ps
+       of the mean: fail on ``u_channel1`` and ``u_channel3`` (up to
+       +35.5 ps at SS) and in shift mode on ``u_channel0`` (-33.1 ps).
+       Spread across the partitions 50.2 ps at SS (limit 60 ps)
+   * - clock slew
+     - fail: ``clk`` 65 of 37,634 tree pins over 80 ps at SS, worst
+       90.6 ps at ``u_channel0/clkbuf_leaf_107_clk_regs/A``: 64 are the
+       partition copies' own tree pins (16 in each), one is the top's
+       ``g_boundary[2].u_input_gate.u_cell/CLK`` (84.8 ps, 124.9 in run
+       4); ``mgmt_clk`` passes
+   * - layout figures, top
+     - pass: hold buffers 9.54% of cell area (407.9 um2, 5,580 cells),
+       SLVT 4.25%, channels 9.888 um
+   * - layout figures, partition
+     - pass (as in run 3)
+   * - scan shift, both levels; four-state reset; Gray pointers
+     - pass

@@ -554,3 +554,78 @@ clock nets still over 75 ps at SS, hold repair with 10 ps to spare on this
 round's extracted parasitics, buffers in front of the five scan inputs'
 first registers that the flat check reads failing, and routing of only
 the changed nets.
+
+Patch run 3: second round (variant patch2)
+------------------------------------------
+
+Settings in ``flow/trn_top/patch2.mk``, on the first round's routed
+result; run by the commands of the flow's ``patch_round`` rule (the
+rule's date check would have run the first round again, whose settings
+had moved into ``flow/trn_top/patch.mk``), 14 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figure
+   * - transition
+     - repair_design at 120 ps: 7 nets, 8 buffers, 1 cell resized
+   * - clocks
+     - a midway repeater on the two nets over 75 ps at SS:
+       ``clknet_3_5_0_g_boundary[0].input_clk`` (110.2 ps, 9 far sinks)
+       and ``patch_clock_repeat_1_net`` (100.9 ps, 2 far sinks)
+   * - hold
+     - the session read -9.4 ps, as sign-off did; 81 endpoints under the
+       10 ps margin, 84 buffers; 12 buffers in front of the first
+       registers of ``scan_in[40]``, ``scan_in[41]`` and ``scan_in[43]``
+       (3 each), ``scan_in[44]`` (2) and ``scan_in[42]`` (1 more); worst
+       hold in the session then +10.3 ps. A first start of this round
+       with fewer of these buffers was stopped before routing.
+   * - routing
+     - 204 nets routed again around the kept wires: 801, 352, 344, 4, 0
+       violations; 52 min 17 s at 14 threads, beside the first round's
+       sign-off run; 315,761 um
+   * - fill, final report, GDS
+     - about 25 minutes
+
+Whole sign-off run: ``signoff run signoff/trn_top.toml -j 11 --record
+--out build/signoff/trn_top`` (variant ``patch2``, now the default),
+beside the project checks (runs/project_checks.rst, run 6).
+
+- electrical passes: no pin over 150 ps at any corner. The pending row is
+  removed.
+- slack: setup passes. Hold fails at every corner: 128 of 12,281
+  endpoints at FF (worst -15.9 ps, ``u_channel1/map_rdata[46]`` to
+  ``g_boundary[1].map_rdata[46]``), 39 at TT, 1 at SS (-12.4 ps,
+  ``g_boundary[0].pt_check`` to ``g_boundary[1].pt_beats[3]`` SI). 114 of
+  the 128 end on ``g_boundary[1]`` registers and 13 on ``g_boundary[2]``.
+  The second repeater put ``delaybuf_10_clk``, the head of
+  ``g_boundary[1]``'s clock, and ``g_boundary[2]``'s clock gate a stage
+  later (18.2 ps at FF with its 31 fF of routed load), and the hold repair
+  read that new net without parasitics, so the 10 ps margin did not cover
+  it.
+- clocks: 14 of 16 items pass; slew 70.3 ps at TT (limit 60) at
+  ``g_boundary[0].map_rdata[54]/CLK``, 9 of 4,694 clock pins (105.0 ps
+  on 7 in the first round). The midway repeater on that net's far sinks
+  was routed around the kept wires and halved the wire only.
+- pass: lock, size, structure, design, equiv, bench (16 of 16), crossings,
+  coverage, parasitics, corners, placement, gatesim (24 of 24), power,
+  grid, macros, rtl, mutants, lvs, exceptions, constrained, sdc, ir (1.10%
+  VDD, 1.03% VSS), routing (6 of 6), drc (0 violations of the judged rules
+  on 414 of 2,070 windows; 302,270 markers in the 16 rules that the tool
+  does not judge), levels, goals.
+- figures (runs/signoff.csv): setup +59.5 ps, cell area 4,273.8 um2,
+  315,760 um of wire, 288.3 mW.
+- verdict: SIGNOFF FAIL trn_top, 26 groups passed; failed: electrical,
+  only because its pending row no longer had anything under it (the row
+  is removed); open: slack, clocks (72 minutes at -j 11, beside the third
+  round's routing at 8 threads).
+
+The third round (variant ``patch3``, ``flow/trn_top/patch3.mk``) puts
+``delaybuf_10_clk`` back on ``patch_clock_repeat_1_net`` (in front of the
+second round's repeater), leaves the clock nets otherwise as they are, and
+repairs hold with 8 ps to spare on the second round's extracted
+parasitics: its session read -15.9 ps before, 79 endpoints under the
+margin after the reconnection, 80 hold buffers, +8.1 ps after; 162 nets
+routed again at 8 threads. It was in detailed routing (448, then 217
+violations) when this revision was recorded, and is not judged.

@@ -17,12 +17,14 @@ specification, the full RTL at `NUM_SOURCES = 3` (frozen), the reference
 model and a testbench that passes all its runs and the mutant bars, the
 constraints by mode, and both levels routed to GDS through their ECO
 stages, which repair on the routed database's parasitics and route the
-level again. The partition is **SIGNOFF PASS**. The top's ECO run 6,
-routed with no router violation, fails its whole sign-off run on
-transition (62 pins at SS), one hold endpoint on a scan input (-1.2 ps)
-and clock slew at TT (7 pins), as `signoff/pending` and the table below
-say. A patch stage for these (`make trn_top-patch`) is written and has not
-been routed through. `runs/` records each run.
+level again. The partition is **SIGNOFF PASS**. The top goes on through
+patch rounds on its routed database (`make trn_top-patch`). The second
+round (variant `patch2`), routed with no router violation, passes
+transition and 26 sign-off groups, and is left open on hold (128
+endpoints at FF, worst -15.9 ps, behind a clock repeater that the round
+added) and clock slew at TT (9 pins, 70.3 ps), as `signoff/pending` and
+the table below say. A third round for these (variant `patch3`) was
+started and is not yet judged. `runs/` records each run.
 
 ## Targets and results
 
@@ -43,14 +45,14 @@ table of runs and a record of each.
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
-| Whole sign-off run, top | SIGNOFF PASS | FAIL on ECO run 6 (variant `eco`), 26 groups pass (drc 0 violations, ir 1.10%, routing, lvs among them): slack fails only on `scan_in[42]` hold (-1.2 ps at SS, 1 of 12,281 endpoints; `phy_rdata` hold -47.1 ps in run 5 now passes, and setup passes in both modes); electrical 62 pins over 150 ps at SS (worst the constant `g_boundary[0].cfg_rdata[31]` 646.1 ps); clocks 95.5 ps at TT on 7 pins; see runs/top_routed.rst for every group | runs/top_routed.rst, ECO run 6 |
+| Whole sign-off run, top | SIGNOFF PASS | OPEN on patch run 3 (variant `patch2`), 26 groups pass (drc, lvs, ir, routing, electrical among them; setup passes everywhere): hold 128 endpoints at FF (worst -15.9 ps), 39 at TT, 1 at SS (-12.4 ps), into `g_boundary[1]` and `[2]` registers behind that round's clock repeater; clocks 70.3 ps at TT on 9 pins. Patch run 2 (first round): 4 slew pins, 13 hold endpoints at FF (-9.4 ps), 7 clock pins (105.0 ps). ECO run 6: 62 slew pins, 1 hold endpoint (-1.2 ps), 7 clock pins (95.5 ps) | runs/top_routed.rst, patch runs 2 and 3 |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
-| IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10%, sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, ECO run 6 |
-| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 10.93% (fail, 2,052 added by the ECO's global-route step) and 4.13% | runs/project_checks.rst, run 4 |
-| Clock slew | 80 ps | partition passes the sign-off clocks group (21.3 ps at TT); top `clk` 124.9 ps worst at `g_boundary[2].u_input_gate`, 73 pins over at SS (fail), sign-off 95.5 ps at TT (limit 60) on 7 pins | runs/project_checks.rst, run 4; runs/top_routed.rst, ECO run 6 |
-| Top routing | no overflow, no DRC | ECO run 6: global route no overflow (363,296 um); detailed route 0 violations, 315,347 um | runs/top_routed.rst, ECO run 6 |
-| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers | scan shift pass at both levels (10 and 46 chains); four-state reset pass; Gray pointer proof pass; layout figures pass for the partition, fail for the top (hold buffers 10.93%); flat timing fails only on `scan_in[42]` hold (-13.8 ps at SS) and the +-30 ps port-register band (up to +41.3 ps); every `phy_rdata` and `phy_wdata` bit passes; clock slew fails (top) | runs/project_checks.rst, run 4 |
-| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 46.5 ps at SS, 33.9 ps at FF (pass); the register tree balanced on routed parasitics to the partitions' arrival + 25 ps | runs/project_checks.rst, run 4; runs/top_routed.rst, ECO run 6 |
+| IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10%, sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, patch run 2 |
+| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 9.54% and 4.25% (pass; 10.93% in ECO run 6, before the first patch round removed 1,000 surplus hold buffers) | runs/project_checks.rst, run 6 |
+| Clock slew | 80 ps | fail: 65 tree pins over 80 ps at SS, 64 of them the partition copies' own (up to 90.6 ps at `clkbuf_leaf_107_clk_regs/A`; the partition passes its sign-off clocks group at TT, 21.3 ps) and the top's `g_boundary[2].u_input_gate` (84.8 ps); sign-off at TT 70.3 ps (limit 60) on 9 top pins | runs/project_checks.rst, run 6; runs/top_routed.rst, patch run 3 |
+| Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); patch run 3 (second round): 204 nets routed again, 0 violations; sign-off drc 0 violations on its 414 windows in both |  runs/top_routed.rst, patch runs 2 and 3 |
+| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers | scan shift pass at both levels (10 and 46 chains); four-state reset pass; Gray pointer proof pass; layout figures pass at both levels; flat timing fails on hold into `g_boundary[1]` (-23.4 ps at FF, as sign-off) and the +-30 ps port-register band (up to +35.5 ps); every `phy_rdata` and `phy_wdata` bit passes; clock slew fails (partition tree pins at SS) | runs/project_checks.rst, run 6 |
+| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 50.2 ps at SS, 38.5 ps at FF (pass; 46.5 and 33.9 in ECO run 6); the register tree balanced on routed parasitics to the partitions' arrival + 25 ps | runs/project_checks.rst, run 6; runs/top_routed.rst, ECO run 6 |
 
 Figures are from the runs of the commit that added this table; placement
 figures are before the clock tree, so hold and slew are not yet meaningful.
@@ -102,7 +104,7 @@ KLayout.
 | `make coverage` | `signoff run --only coverage` on both levels |
 | `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
-| `make trn_top-patch` | the patch stage `flow/common/eco_patch.tcl` on the top's routed ECO result (variant `patch`): transition and clock-slew repairs with detailed routing of the changed nets only; written and tried on an earlier database, not yet routed through, and not part of `make signoff` |
+| `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch`, `patch2`, `patch3`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; `make signoff` builds up to the variant `patch2`, the last one judged, which its sign-off run and checks read; the variant `patch3` is built by its own target `build/trn_top/results/asap7/trn_top/patch3/6_final.gds` |
 | `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
