@@ -50,7 +50,7 @@ table of runs and a record of each.
 | IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10%, sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, patch run 2 |
 | Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 9.54% and 4.25% (pass; 10.93% in ECO run 6, before the first patch round removed 1,000 surplus hold buffers) | runs/project_checks.rst, run 6 |
 | Clock slew | 80 ps | fail: 65 tree pins over 80 ps at SS, 64 of them the partition copies' own (up to 90.6 ps at `clkbuf_leaf_107_clk_regs/A`; the partition passes its sign-off clocks group at TT, 21.3 ps) and the top's `g_boundary[2].u_input_gate` (84.8 ps); sign-off at TT 70.3 ps (limit 60) on 9 top pins | runs/project_checks.rst, run 6; runs/top_routed.rst, patch run 3 |
-| Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); patch run 3 (second round): 204 nets routed again, 0 violations; sign-off drc 0 violations on its 414 windows in both |  runs/top_routed.rst, patch runs 2 and 3 |
+| Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); patch run 3 (second round): 204 nets routed again, 0 violations; sign-off drc 0 violations on its 414 windows in both | runs/top_routed.rst, patch runs 2 and 3 |
 | Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers | scan shift pass at both levels (10 and 46 chains); four-state reset pass; Gray pointer proof pass; layout figures pass at both levels; flat timing fails on hold into `g_boundary[1]` (-23.4 ps at FF, as sign-off) and the +-30 ps port-register band (up to +35.5 ps); every `phy_rdata` and `phy_wdata` bit passes; clock slew fails (partition tree pins at SS) | runs/project_checks.rst, run 6 |
 | Top clock balance (DR-1) | port registers within 60 ps across the partitions | 50.2 ps at SS, 38.5 ps at FF (pass; 46.5 and 33.9 in ECO run 6); the register tree balanced on routed parasitics to the partitions' arrival + 25 ps | runs/project_checks.rst, run 6; runs/top_routed.rst, ECO run 6 |
 
