@@ -627,5 +627,18 @@ second round's repeater), leaves the clock nets otherwise as they are, and
 repairs hold with 8 ps to spare on the second round's extracted
 parasitics: its session read -15.9 ps before, 79 endpoints under the
 margin after the reconnection, 80 hold buffers, +8.1 ps after; 162 nets
-routed again at 8 threads. It was in detailed routing (448, then 217
-violations) when this revision was recorded, and is not judged.
+routed again at 8 threads: 448, 217, 208, 5, 0 violations, 1 h 3 min
+beside that sign-off run, 316,149 um.
+
+Partial sign-off run on the third round, ``signoff run
+signoff/trn_top.toml -D variant=patch3 -j 12 --only
+slack,electrical,clocks --out build/signoff/trn_top_patch3`` (no
+sign-off, since the other groups did not run; started once 6_final.odb
+was written, while the flow's final report and GDS step went on):
+
+- electrical passes (13 of 13).
+- slack: every item passes in both modes at every corner; in func mode
+  setup +63.3 ps at SS, hold +24.0 ps at SS, +16.5 ps at TT and +8.0 ps at
+  FF (``u_centering.accumulator[210]`` to ``g_boundary[2].map_rdata[39]``
+  SI). The group fails only on the hold row of signoff/pending, which
+  stays, since it stands for the default variant ``patch2``.

@@ -23,8 +23,11 @@ round (variant `patch2`), routed with no router violation, passes
 transition and 26 sign-off groups, and is left open on hold (128
 endpoints at FF, worst -15.9 ps, behind a clock repeater that the round
 added) and clock slew at TT (9 pins, 70.3 ps), as `signoff/pending` and
-the table below say. A third round for these (variant `patch3`) was
-started and is not yet judged. `runs/` records each run.
+the table below say. A third round (variant `patch3`) puts that clock
+back and repairs hold on extracted parasitics: in a partial sign-off run
+(slack, electrical, clocks only) every slack item and transition pass
+(hold +8.0 ps at FF); it has no whole sign-off run yet. `runs/` records
+each run.
 
 ## Targets and results
 
