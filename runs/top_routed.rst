@@ -621,6 +621,9 @@ beside the project checks (runs/project_checks.rst, run 6).
   is removed); open: slack, clocks (72 minutes at -j 11, beside the third
   round's routing at 8 threads).
 
+Patch run 4: third round (variant patch3)
+-----------------------------------------
+
 The third round (variant ``patch3``, ``flow/trn_top/patch3.mk``) puts
 ``delaybuf_10_clk`` back on ``patch_clock_repeat_1_net`` (in front of the
 second round's repeater), leaves the clock nets otherwise as they are, and
@@ -642,3 +645,9 @@ was written, while the flow's final report and GDS step went on):
   FF (``u_centering.accumulator[210]`` to ``g_boundary[2].map_rdata[39]``
   SI). The group fails only on the hold row of signoff/pending, which
   stays, since it stands for the default variant ``patch2``.
+- clocks: 14 of 16 items pass; slew 70.3 ps at TT at
+  ``g_boundary[0].map_rdata[54]/CLK``, 9 of 4,694 clock pins, as in the
+  second round (this round left the clock nets alone).
+- verdict (no sign-off, the other groups not run): SIGNOFF FAIL trn_top,
+  1 passed; failed: slack (its pending row only); open: clocks. The
+  round's GDS was written afterwards.
