@@ -198,3 +198,36 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - 33,965
      - top_routed.rst
+   * - patch run 2 (first round: 1,000 surplus hold buffers removed, whole top routed again), whole sign-off run
+     - trn_top
+     - routed, GDS (variant patch)
+     - +61.8 (sign-off)
+     - 0
+     - -9.4 (sign-off, FF, 13 endpoints)
+     - 0
+     - 0 (router and deck)
+     - 202,500 die
+     - 32,999 (layout check)
+     - top_routed.rst
+   * - patch run 3 (second round: clock repeaters, hold margin 10 ps, scan-input buffers), whole sign-off run
+     - trn_top
+     - routed, GDS (variant patch2)
+     - +59.5 (sign-off)
+     - 0
+     - -15.9 (sign-off, FF, 128 endpoints)
+     - 0 (incremental)
+     - 0 (router and deck)
+     - 202,500 die
+     - 33,105 (layout check)
+     - top_routed.rst
+   * - patch run 4 (third round: clock branch reconnected, hold margin 8 ps), partial sign-off run (slack, electrical, clocks)
+     - trn_top
+     - routed, GDS (variant patch3)
+     - +63.3 (sign-off, func)
+     - 0
+     - +8.0 (sign-off, FF)
+     - 0 (incremental)
+     - 0 (router); deck not run
+     - 202,500 die
+     - n/a
+     - top_routed.rst
