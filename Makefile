@@ -7,6 +7,13 @@ SIGNOFF ?= signoff
 
 all: bench
 
+# INPUT DATES
+# A stage is redone where an input's content changed since the last build,
+# not where a new checkout gave the file a new date (scripts/input_stamps.py)
+ifeq ($(MAKELEVEL),0)
+INPUT_STAMPS := $(shell python3 scripts/input_stamps.py restore)
+endif
+
 # BENCH AND FUNCTION CHECKS
 bench: bench-top bench-channel
 
@@ -66,6 +73,7 @@ ci-flow: flow-ci
 implement:
 	$(MAKE) trn_channel-views
 	$(MAKE) trn_top-patch
+	python3 scripts/input_stamps.py save
 
 signoff-runs:
 	status=0; \

@@ -100,24 +100,33 @@ trn_top-patch:
 	$(MAKE) -f flow/flow.mk trn_top-eco
 	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds
 
-# A round (variant $(1)) on the routed result of the variant $(2), with the
-# settings in flow/trn_top/$(1).mk
+# A round (variant $(2)) of the level $(1) on the routed result of its
+# variant $(3), with the settings in flow/$(1)/$(2).mk
 define patch_round
-$$(call results_of,trn_top,$(1))/6_final.gds: $$(call results_of,trn_top,$(2))/6_final.gds flow/common/eco_patch.tcl flow/trn_top/$(1).mk
-	mkdir -p $$(call results_of,trn_top,$(1))
-	cp $$(call results_of,trn_top,$(2))/6_final.odb $$(call results_of,trn_top,$(1))/5_patch_source.odb
-	cp $$(call results_of,trn_top,$(2))/6_final.sdc $$(call results_of,trn_top,$(1))/5_patch_source.sdc
-	cp $$(call results_of,trn_top,$(2))/6_final.spef $$(call results_of,trn_top,$(1))/5_patch_source.spef
-	rm -f $$(call results_of,trn_top,$(1))/5_route.odb
-	$$(ORFS) $$(call orfs_args,trn_top) FLOW_VARIANT=$(1) RUN_SCRIPT=flow/common/eco_patch.tcl \
+$$(call results_of,$(1),$(2))/6_final.gds: $$(call results_of,$(1),$(3))/6_final.gds flow/common/eco_patch.tcl flow/$(1)/$(2).mk
+	mkdir -p $$(call results_of,$(1),$(2))
+	cp $$(call results_of,$(1),$(3))/6_final.odb $$(call results_of,$(1),$(2))/5_patch_source.odb
+	cp $$(call results_of,$(1),$(3))/6_final.sdc $$(call results_of,$(1),$(2))/5_patch_source.sdc
+	cp $$(call results_of,$(1),$(3))/6_final.spef $$(call results_of,$(1),$(2))/5_patch_source.spef
+	rm -f $$(call results_of,$(1),$(2))/5_route.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/common/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=5_patch run
-	test -s $$(call results_of,trn_top,$(1))/5_route.odb
-	$$(ORFS) $$(call orfs_args,trn_top) FLOW_VARIANT=$(1) do-finish do-gds
+	test -s $$(call results_of,$(1),$(2))/5_route.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) do-finish do-gds
 	test -s $$@
 endef
-$(eval $(call patch_round,patch,$(ECO_VARIANT)))
-$(eval $(call patch_round,patch2,patch))
-$(eval $(call patch_round,patch3,patch2))
+$(eval $(call patch_round,trn_top,patch,$(ECO_VARIANT)))
+$(eval $(call patch_round,trn_top,patch2,patch))
+$(eval $(call patch_round,trn_top,patch3,patch2))
+$(eval $(call patch_round,trn_top,patch4,patch3))
+
+# The partition's round on its ECO result (clock slew at SS and the port
+# registers' arrival band), not yet on the path to the views
+.PHONY: trn_channel-patch
+trn_channel-patch:
+	$(MAKE) -f flow/flow.mk trn_channel-eco
+	$(MAKE) -f flow/flow.mk $(call results_of,trn_channel,patch)/6_final.gds
+$(eval $(call patch_round,trn_channel,patch,$(ECO_VARIANT)))
 
 # PARTITION VIEWS
 # Abstract LEF and one Liberty model a corner, from the partition after its

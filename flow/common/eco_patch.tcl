@@ -85,7 +85,22 @@ remove_fillers
 # (global, then detailed), for patches that touch too many nets for the
 # incremental global route
 set full_reroute [expr {[info exists ::env(PATCH_REROUTE)] && $::env(PATCH_REROUTE) eq "full"}]
+# The incremental route takes the flow's layer ranges too: without them
+# (patch runs 2 to 4) the global router used its own defaults, and the new
+# clock nets went onto M2 and M3. The router keeps the clock range
+# (MIN_CLK_ROUTING_LAYER up) for nets that drive no register, so a clock
+# net into register pins runs on the signal layers whatever the setting;
+# such a net is kept short by PATCH_CLOCK_CLUSTER below.
+proc routing_layers {} {
+  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+}
 if {!$full_reroute} {
+  routing_layers
   global_route -start_incremental
 }
 
@@ -276,11 +291,146 @@ if {[info exists ::env(PATCH_RECONNECT)] && $::env(PATCH_RECONNECT) ne ""} {
   }
 }
 
+# CLOCK CLUSTERS
+# PATCH_CLOCK_CLUSTER: clock buffers whose sinks lie too far apart. The
+# sinks, in order along the longer side of their box, are cut in two where
+# the larger half spans the least; the buffer moves to the centre of the
+# larger group, and the other group gets a buffer of the same master at its
+# own centre, fed from the same net. A net into register pins stays on the
+# signal layers, so its wire is kept short; the long run moves to the input
+# net, which drives no register and so takes the clock layers.
+proc find_inst {plain} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $plain]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  foreach candidate [$block getInsts] {
+    if {[string map {\\ ""} [$candidate getName]] eq $plain} {
+      return $candidate
+    }
+  }
+  error "no instance $plain"
+}
+proc place_inst {inst x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set master [$inst getMaster]
+  set x [expr {min(max(int($x), [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(int($y), [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend ::moved_insts [$inst getName]
+}
+set ::moved_insts {}
+proc group_span {group} {
+  set xs [lmap member $group {lindex $member 1}]
+  set ys [lmap member $group {lindex $member 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set clustered 0
+foreach plain [expr {[info exists ::env(PATCH_CLOCK_CLUSTER)] ? $::env(PATCH_CLOCK_CLUSTER) : {}}] {
+  set driver [find_inst $plain]
+  set in_net [[$driver findITerm A] getNet]
+  set out_net [[$driver findITerm Y] getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    error "PATCH_CLOCK_CLUSTER: $plain is not a connected buffer"
+  }
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    error "PATCH_CLOCK_CLUSTER: $plain drives [llength $sinks] sink"
+  }
+  set axis [expr {[group_span [lmap s $sinks {list 0 [lindex $s 1] 0}]] >= [group_span [lmap s $sinks {list 0 0 [lindex $s 2]}]] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set best ""
+  for {set cut 1} {$cut < [llength $sinks]} {incr cut} {
+    set span [expr {max([group_span [lrange $sinks 0 [expr {$cut - 1}]]], [group_span [lrange $sinks $cut end]])}]
+    if {$best eq "" || $span < [lindex $best 1]} {
+      set best [list $cut $span]
+    }
+  }
+  set cut [lindex $best 0]
+  set clusters [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]]
+  set clusters [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $clusters]
+  set k 0
+  foreach cluster $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach member $cluster {
+      incr sum_x [lindex $member 1]
+      incr sum_y [lindex $member 2]
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    if {$k == 0} {
+      place_inst $driver $x $y
+    } else {
+      set buffer [odb::dbInst_create $block [$driver getMaster] patch_clock_cluster_${::name_tag}${clustered}_$k]
+      set net [odb::dbNet_create $block patch_clock_cluster_${::name_tag}${clustered}_${k}_net]
+      $net setSigType CLOCK
+      if {[$out_net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule [$out_net getNonDefaultRule]
+      }
+      [$buffer findITerm A] connect $in_net
+      [$buffer findITerm Y] connect $net
+      foreach member $cluster {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_inst $buffer $x $y
+    }
+    utl::info FLW 983 [format "%s: cluster %d of %d sinks at (%.1f, %.1f) um" $plain $k [llength $cluster] \
+      [expr {double($x) / $um}] [expr {double($y) / $um}]]
+    incr k
+  }
+  incr clustered
+}
+
+# MOVES
+# PATCH_MOVE: triples of an instance and a place (x y in um); a repeater
+# moves where it splits its wires more evenly
+set moves [expr {[info exists ::env(PATCH_MOVE)] ? $::env(PATCH_MOVE) : {}}]
+if {[llength $moves] % 3} {
+  error "PATCH_MOVE: [llength $moves] words, not triples"
+}
+foreach {plain x y} $moves {
+  set inst [find_inst $plain]
+  place_inst $inst [expr {$x * $um}] [expr {$y * $um}]
+  utl::info FLW 984 "$plain moved to ($x, $y) um"
+}
+
+# SLVT CLOCK BUFFERS
+# PATCH_VT_SWAP: clock buffers that take their SLVT twin, to bring late
+# register groups in; the wires stay, and so do their parasitics
+foreach plain [expr {[info exists ::env(PATCH_VT_SWAP)] ? $::env(PATCH_VT_SWAP) : {}}] {
+  set inst [find_inst $plain]
+  set from [[$inst getMaster] getName]
+  set to [regsub {_ASAP7_75t_(L|R)$} $from {_ASAP7_75t_SL}]
+  set master [[ord::get_db] findMaster $to]
+  if {$to eq $from || $master eq "NULL"} {
+    error "PATCH_VT_SWAP: no SLVT twin for $plain ($from)"
+  }
+  $inst swapMaster $master
+  utl::info FLW 985 "$plain: $from to $to"
+}
+
 # HOLD
 # A clock repeater delays its sinks by a stage less half a wire; hold misses
-# that this opens are mended, without margin, so that the patch stays small
+# that this opens are mended, without margin, so that the patch stays small.
+# A clock net that this session changed has no parasitics here, so its
+# sinks read early clocks: PATCH_HOLD_REPAIR=0 leaves hold to a later round
+# on extracted parasitics.
 set hold_margin [expr {[info exists ::env(PATCH_HOLD_MARGIN)] ? $::env(PATCH_HOLD_MARGIN) : 0}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+if {![info exists ::env(PATCH_HOLD_REPAIR)] || $::env(PATCH_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $hold_margin -verbose
+}
 # PATCH_HOLD_PINS: endpoints that sign-off or the flat check reads under 0
 # while this session, with both corners loaded and the top's own registers
 # as the ports' reference, reads them over; each listing of a pin puts one
@@ -323,17 +473,25 @@ report_worst_slack -min
 # writes nothing
 if {[info exists ::env(PATCH_DRY_RUN)] && $::env(PATCH_DRY_RUN)} {
   report_check_types -max_slew -violators
+  if {[info exists ::env(PATCH_REPORT_TCL)] && $::env(PATCH_REPORT_TCL) ne ""} {
+    source $::env(PATCH_REPORT_TCL)
+  }
   utl::info FLW 981 "dry run: $removed_hold hold buffers removed, $hold_pin_count added at listed pins; nothing written"
   exit 0
 }
 
 # PLACEMENT
-# Cells that were there with the same master keep their places
+# Cells that were there with the same master, or its twin of another
+# threshold voltage (same footprint and pins), keep their places
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(L|R|SL)$} $master_name {}]
+}
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+  if {[dict exists $before_masters $name] && [footprint [dict get $before_masters $name]] eq [footprint [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+      && [lsearch -exact $::moved_insts $name] < 0} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
@@ -385,7 +543,7 @@ foreach net [$block getNets] {
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]
+  if {![dict exists $before_masters $name] || [footprint [dict get $before_masters $name]] ne [footprint [[$inst getMaster] getName]]
       || [dict get $before_places $name] ne [concat [$inst getLocation] [$inst getOrient]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -409,12 +567,7 @@ if {$full_reroute} {
   }
   utl::info FLW 974 "[dict size $changed] nets changed; all $rerouted signal nets routed again"
   global_connect
-  if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
-    source $::env(FASTROUTE_TCL)
-  } else {
-    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
-    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  }
+  routing_layers
   set route_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) :
     "-congestion_iterations 30 -congestion_report_iter_step 5 -verbose"}]
   global_route -congestion_report_file $::env(REPORTS_DIR)/5_patch_congestion.rpt {*}$route_args

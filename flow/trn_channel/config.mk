@@ -63,3 +63,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 export OR_SEED = 1
+
+# The patch round on the routed ECO result (flow/common/eco_patch.tcl) takes
+# its settings from flow/trn_channel/<variant>.mk
+ifneq ($(filter patch,$(FLOW_VARIANT)),)
+include flow/trn_channel/$(FLOW_VARIANT).mk
+endif

@@ -85,7 +85,7 @@ export ECO_BALANCE_MARGIN = 25
 export ECO_CLOCK_SLEW = 55
 # The patch rounds on the routed ECO result (flow/common/eco_patch.tcl) take
 # their settings from flow/trn_top/<variant>.mk
-ifneq ($(filter patch patch2 patch3,$(FLOW_VARIANT)),)
+ifneq ($(filter patch patch2 patch3 patch4 patch5,$(FLOW_VARIANT)),)
 include flow/trn_top/$(FLOW_VARIANT).mk
 endif
 

@@ -1,0 +1,77 @@
+=====================================
+trn_channel clock tree at the slow corner
+=====================================
+
+The flat check reads 64 clock tree pins over 80 ps at SS in the partition
+copies, and port registers up to +35.5 ps from the mean clock arrival,
+against +-30 ps (runs/project_checks.rst, run 6). The partition's own
+sign-off passes its clocks group, which judges slew at TT (limit 60 ps).
+These figures come from OpenSTA on the partition's routed ECO result
+(variant ``eco``, ``6_final.odb`` with its ``6_final.spef``), slow corner
+only loaded, clock propagated.
+
+Clock nets over 80 ps
+=====================
+
+All three are upper nets of the register tree. Their sinks are leaf
+buffers, or the SRAM clock feed, so the wires are long and the slew is set
+by the wire rather than by the driver (an SLVT driver gained 4 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Sinks and extent
+     - Worst slew at SS
+   * - ``clknet_3_0__leaf_clk_regs``
+     - ``clkbuf_3_0__f_clk_regs`` (BUFx12, x = 43 um)
+     - 22 leaf buffers, x = 3 to 47 um along the front band
+     - 90.6 ps at ``clkbuf_leaf_107_clk_regs/A``
+   * - ``clknet_2_3_0_clk_regs``
+     - ``clkbuf_2_3_0_clk_regs`` (BUFx8, y = 19 um)
+     - 3 sinks, y = 1 to 103 um; the far one is the SRAM clock feed
+     - 89.9 ps
+   * - ``clknet_3_5__leaf_clk_regs``
+     - ``clkbuf_3_5__f_clk_regs`` (BUFx12, x = 166 um)
+     - 18 leaf buffers, x = 165 to 206 um
+     - 82.3 ps
+
+Port registers
+==============
+
+The 1,152 port registers (first register of each ``phy_rdata`` bit, last
+of each ``phy_wdata`` bit) arrive -0.6 to +39.7 ps from the mean over all
+5,199 registers (268.9 ps); their own mean is 17.7 ps later than that. They
+hang on 93 of the 108 leaf buffers. The latest groups are those below the
+slow nets above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf buffers
+     - Input net
+     - Port registers from the mean
+   * - 61, 50, 56, 55, 62
+     - ``clknet_3_6__leaf_clk_regs`` (behind ``clknet_2_3_0_clk_regs``)
+     - +34 to +40 ps
+   * - 0, 106, 1, 105, 107, 104, 103, 102, 99
+     - ``clknet_3_0__leaf_clk_regs``
+     - +29 to +34 ps
+
+Swapping the 32 leaf buffers whose port registers come more than 24 ps
+after the mean to SLVT moves the band to +0.1 to +32.8 ps (same
+parasitics, dry run of ``flow/common/eco_patch.tcl`` with
+``PATCH_VT_SWAP`` only). All 93 port leaf buffers in SLVT give -5.2 to
++33.8 ps, since the mean moves with them. The swaps alone do not reach the
+band; the slow nets must be split as well.
+
+The partition's patch round (``flow/trn_channel/patch.mk``) splits the
+three nets (``PATCH_CLOCK_CLUSTER``: a second buffer of the driver's master
+for the far part of the sinks) and swaps the 32 leaf buffers. Its effect
+could not be judged before routing: the split nets have no parasitics in
+the session, and placement estimates (``estimate_parasitics -placement``)
+put the unchanged partition at +1.3 to +63.2 ps, far from the extracted
+figures. The round has not been run to a routed result; the partition's
+ECO detailed route took 1 h 48 min (ECO run 6), and the top must be judged
+again on new views after it.
