@@ -651,3 +651,18 @@ was written, while the flow's final report and GDS step went on):
 - verdict (no sign-off, the other groups not run): SIGNOFF FAIL trn_top,
   1 passed; failed: slack (its pending row only); open: clocks. The
   round's GDS was written afterwards.
+
+Whole sign-off run on the third round: ``signoff run signoff/trn_top.toml
+-D variant=patch3 -j 8 --record --out build/signoff/trn_top`` (81 min,
+beside the fourth round's route at 6 threads):
+
+- 27 groups pass, among them drc (3 of 3, 0 violations), lvs, routing,
+  ir, electrical, mutants and gatesim.
+- slack: all 36 timing items pass, as in the partial run (hold +8.0 ps
+  at FF, setup +63.3 ps at SS). The group fails only on its stale pending
+  row for hold, which is removed with this record.
+- clocks: open on the pending row for slew, 70.3 ps at TT on 9 pins.
+- verdict: ``SIGNOFF FAIL trn_top (not signed off): 27 passed; failed:
+  slack; open: clocks``. The defaults (``signoff/trn_top.toml``, the
+  project checks and the simulations, ``PATCH_VARIANT``) now read this
+  round.
