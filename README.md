@@ -18,16 +18,11 @@ model and a testbench that passes all its runs and the mutant bars, the
 constraints by mode, and both levels routed to GDS through their ECO
 stages, which repair on the routed database's parasitics and route the
 level again. The partition is **SIGNOFF PASS**. The top goes on through
-patch rounds on its routed database (`make trn_top-patch`). The second
-round (variant `patch2`), routed with no router violation, passes
-transition and 26 sign-off groups, and is left open on hold (128
-endpoints at FF, worst -15.9 ps, behind a clock repeater that the round
-added) and clock slew at TT (9 pins, 70.3 ps), as `signoff/pending` and
-the table below say. A third round (variant `patch3`) puts that clock
-back and repairs hold on extracted parasitics: in a partial sign-off run
-(slack, electrical, clocks only) every slack item and transition pass
-(hold +8.0 ps at FF); it has no whole sign-off run yet. `runs/` records
-each run.
+patch rounds on its routed database (`make trn_top-patch`). The third
+round (variant `patch3`), which sign-off and the checks now read, passes
+27 sign-off groups and every slack item (hold +8.0 ps at FF, setup
++63.3 ps at SS); only clock slew at TT stays open (9 pins, 70.3 ps), as
+`signoff/pending` and the table below say. `runs/` records each run.
 
 ## Targets and results
 
@@ -48,7 +43,7 @@ table of runs and a record of each.
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
-| Whole sign-off run, top | SIGNOFF PASS | OPEN on patch run 3 (variant `patch2`), 26 groups pass (drc, lvs, ir, routing, electrical among them; setup passes everywhere): hold 128 endpoints at FF (worst -15.9 ps), 39 at TT, 1 at SS (-12.4 ps), into `g_boundary[1]` and `[2]` registers behind that round's clock repeater; clocks 70.3 ps at TT on 9 pins. Patch run 2 (first round): 4 slew pins, 13 hold endpoints at FF (-9.4 ps), 7 clock pins (105.0 ps). ECO run 6: 62 slew pins, 1 hold endpoint (-1.2 ps), 7 clock pins (95.5 ps) | runs/top_routed.rst, patch runs 2 and 3 |
+| Whole sign-off run, top | SIGNOFF PASS | OPEN on patch run 4 (variant `patch3`): 27 groups pass (drc 0, lvs, ir, routing, electrical, every slack item: hold +8.0 ps at FF, setup +63.3 ps at SS); clocks 70.3 ps at TT on 9 pins; the verdict reads FAIL only from the stale hold row of `signoff/pending`, since removed. Patch run 3 (`patch2`): 128 hold endpoints at FF (worst -15.9 ps). Patch run 2 (`patch`): 4 slew pins, 13 hold endpoints (-9.4 ps), 7 clock pins (105.0 ps) | runs/top_routed.rst, patch runs 2 to 4 |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
 | IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10%, sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, patch run 2 |
 | Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 9.54% and 4.25% (pass; 10.93% in ECO run 6, before the first patch round removed 1,000 surplus hold buffers) | runs/project_checks.rst, run 6 |
@@ -107,8 +102,12 @@ KLayout.
 | `make coverage` | `signoff run --only coverage` on both levels |
 | `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
-| `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch`, `patch2`, `patch3`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; `make signoff` builds up to the variant `patch2`, the last one judged, which its sign-off run and checks read; the variant `patch3` is built by its own target `build/trn_top/results/asap7/trn_top/patch3/6_final.gds` |
+| `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; `make signoff` builds up to the variant `patch3`, which its sign-off run and checks read; the variant `patch4` is built by its own target `build/trn_top/results/asap7/trn_top/patch4/6_final.gds` |
 | `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
-machines); everything in it is rebuilt by `make`.
+machines); everything in it is rebuilt by `make`. `make` first gives each
+committed file whose content matches the last build's record
+(`build/input_stamps.json`, written at the end of `make implement`) that
+build's date back, so that a new checkout redoes only the stages whose
+inputs changed (`scripts/input_stamps.py`).
