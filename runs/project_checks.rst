@@ -254,3 +254,50 @@ sign-off run. Result: ``make`` fails, on flat timing and clock slew.
      - pass (as in run 3)
    * - scan shift, both levels; four-state reset; Gray pointers
      - pass
+
+Run 7: top patch run 4 (third round) and partition ECO run 6
+============================================================
+
+``make project-checks`` with the top's variant ``patch3`` (now the
+default) and the partition's variant ``eco``, once that round's whole
+sign-off run had ended (4 threads, beside the fourth round's route).
+Result: ``make`` fails, on flat timing and clock slew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fail. Every ``phy_rdata`` and ``phy_wdata`` bit meets setup and
+       hold. Setup passes (func SS +39.9 ps). Hold passes at SS (+9.0 ps),
+       in shift mode at both corners, and fails by -0.9 ps at FF in func
+       mode on one endpoint (``u_channel2/u_regs.cfg_rdata[7]`` through
+       four hold buffers to ``g_boundary[2].cfg_rdata[7]``, 5 ps hold
+       uncertainty); the next one, ``g_boundary[2].map_rdata[41]``, has
+       0.0 ps. Sign-off reads the same top at +8.0 ps at FF on the
+       partition's Liberty view. Port registers within +-30 ps of the
+       mean: fail on ``u_channel1`` and ``u_channel3`` in func mode (up to
+       +35.5 ps at SS, +30.7 ps at FF) and on ``u_channel0`` in shift mode
+       (-33.4 ps at SS), whose mean is 18 ps later. Spread across the
+       partitions 50.2 ps at SS (limit 60 ps)
+   * - clock slew
+     - fail: ``clk`` 64 of 37,634 tree pins over 80 ps at SS, all the
+       partition copies' own (16 in each, worst 90.6 ps at
+       ``u_channel0/clkbuf_leaf_107_clk_regs/A``; runs/channel_clock.rst);
+       the top's ``g_boundary[2].u_input_gate.u_cell/CLK`` is no longer
+       over; ``mgmt_clk`` passes
+   * - layout figures, top
+     - pass: hold buffers 9.67% of cell area (413.8 um2, 5,660 cells),
+       SLVT 4.24%, channels 9.888 um
+   * - layout figures, partition
+     - pass: hold buffers 9.77%, SLVT 11.71%, utilization 54.92%
+   * - scan shift, both levels; four-state reset; Gray pointers
+     - pass (10 chains in the partition; 46 chains and 25,490 flops at the
+       top, in each partition copy)
+
+Both modes together leave the port registers a window of 42 ps, not 60:
+the shift mode's mean over all registers is 18 ps later than the func
+mode's, and each window is +-30 ps about its own mean. The port
+registers span 50.2 ps across the four partitions, 38 ps of it within
+each partition (runs/channel_clock.rst).
