@@ -93,7 +93,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 # routes again, only the nets that changed or the whole level
 # (PATCH_REROUTE); the flow's own fill, final report and GDS steps follow.
 # PATCH_VARIANT is the round that the top's sign-off run reads.
-PATCH_VARIANT = patch3
+PATCH_VARIANT = patch4
 
 .PHONY: trn_top-patch
 trn_top-patch:

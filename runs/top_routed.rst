@@ -666,3 +666,42 @@ beside the fourth round's route at 6 threads):
   slack; open: clocks``. The defaults (``signoff/trn_top.toml``, the
   project checks and the simulations, ``PATCH_VARIANT``) now read this
   round.
+
+Patch run 5: fourth round (variant patch4)
+------------------------------------------
+
+The 9 clock pins over the TT limit are the sinks of
+``patch_clock_repeat_patch2_0_net``: one BUFx12 repeater at x = 390 um
+drives seven ``g_boundary[0]`` registers at x = 337 to 341 um and two at
+455 um, 118 um of wire, 25 um of it on M2 at 46 ohm/um (24 fF, 6.0 kohm of
+segments in sign-off's SPEF). The global router keeps the clock layer
+range (M4 up) only for clock nets that drive no register pin, so this leaf
+net ran on M2 and M3 however the layers were set. The flat check's one top
+pin over 80 ps at SS, ``g_boundary[2].u_input_gate.u_cell/CLK`` (84.8 ps
+in run 6), was 106 um of M4 from its repeater ``patch_clock_repeat_patch2_1``.
+
+The fourth round (``flow/trn_top/patch4.mk``) moves the first repeater to
+the seven registers, gives the two others a repeater of the same master
+(``PATCH_CLOCK_CLUSTER``), so that the long run is on the repeaters' input
+net, which takes the clock layers, and moves the second repeater midway
+between its driver and the clock gate (``PATCH_MOVE``). The incremental
+global route now gets the flow's layer ranges too (before, it used the
+router's defaults). Hold is not repaired in this round
+(``PATCH_HOLD_REPAIR=0``), because the changed clock nets have no
+parasitics in the session. repair_design changed nothing; 5 nets were
+routed again, 355, 142, 137, 0 violations, 37 min 48 s at 10 threads beside
+the partition's patch round, 316,122 um, 21.9 GB peak.
+
+The first attempt of this round ran 28 min of detailed routing and then
+stopped on a Tcl error: ``flow/common/eco_patch.tcl`` had been edited
+while the run read it, and OpenROAD reads its script as it goes. Runs now
+start from a copy of the script.
+
+Partial sign-off run: ``signoff run signoff/trn_top.toml -D
+variant=patch4 -j 8 --only slack,electrical,clocks --out
+build/signoff/trn_top_patch4``:
+
+- electrical passes (13 of 13), slack passes (36 of 36): hold +7.9 ps at
+  FF, +14.8 ps at TT, +23.9 ps at SS; setup +63.2 ps at SS.
+- clocks: every item passes, clock slew 53.0 ps at TT (limit 60; 70.3 ps
+  before). The group fails only on its pending row, which is removed.

@@ -8,8 +8,8 @@ CHECKS_DIR ?= build/checks_sta
 CHECKS_STAGE ?= final
 CHECKS_VARIANT ?= base
 # Routed results of each level come from the variant that its last stage
-# writes: the third patch round at the top, the ECO stage in the partition
-CHECKS_TOP_FINAL ?= patch3
+# writes: the fourth patch round at the top, the ECO stage in the partition
+CHECKS_TOP_FINAL ?= patch4
 CHECKS_CHANNEL_FINAL ?= eco
 CHECKS_THREADS ?= 4
 CHECKS_MODES ?= func shift

@@ -1,11 +1,11 @@
 include = "signoff/trn_top.limits.toml"
 design = "designs/trn_top.json"
 
-# The routed layout comes from the third patch round on the ECO stage's
-# result (variant patch3); -D variant=patch judges the first round,
+# The routed layout comes from the fourth patch round on the ECO stage's
+# result (variant patch4); -D variant=patch judges the first round,
 # -D variant=eco the ECO stage's layout, -D variant=base the one before it
 [vars]
-variant = "patch3"
+variant = "patch4"
 channel_variant = "eco"
 
 [files]
