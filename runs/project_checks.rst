@@ -301,3 +301,29 @@ the shift mode's mean over all registers is 18 ps later than the func
 mode's, and each window is +-30 ps about its own mean. The port
 registers span 50.2 ps across the four partitions, 38 ps of it within
 each partition (runs/channel_clock.rst).
+
+Run 8: flat timing and clock slew on top patch run 5 (fourth round)
+===================================================================
+
+``make check-flat-timing check-clock-slew CHECKS_TOP_FINAL=patch4``
+(the other checks read nothing that this round changed: no cell was added
+apart from one clock repeater, and no chain or register moved). Result:
+both fail, on the partition alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - fail on the port-register band only. Hold now passes everywhere:
+       +0.3 ps at FF in func mode (``g_boundary[2]``, whose clock gate
+       the round's moved repeater clocks earlier; -0.9 ps in run 7),
+       +8.5 ps at SS. Setup +41.2 ps at SS. Every ``phy_rdata`` and
+       ``phy_wdata`` bit passes. Port registers: ``u_channel1`` up to
+       +36.0 ps and ``u_channel3`` up to +35.1 ps at SS in func mode,
+       ``u_channel1`` +31.0 ps at FF, ``u_channel0`` -32.8 ps at SS in
+       shift mode
+   * - clock slew
+     - fail: the same 64 partition tree pins over 80 ps at SS (90.6 ps);
+       every top pin of ``clk`` and ``mgmt_clk`` is within 80 ps
