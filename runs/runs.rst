@@ -220,14 +220,14 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - 33,105 (layout check)
      - top_routed.rst
-   * - patch run 4 (third round: clock branch reconnected, hold margin 8 ps), partial sign-off run (slack, electrical, clocks)
+   * - patch run 4 (third round: clock branch reconnected, hold margin 8 ps), whole sign-off run
      - trn_top
      - routed, GDS (variant patch3)
      - +63.3 (sign-off, func)
      - 0
      - +8.0 (sign-off, FF)
      - 0 (incremental)
-     - 0 (router); deck not run
+     - 0 (router and deck)
      - 202,500 die
-     - n/a
+     - 33,185 (layout check)
      - top_routed.rst
