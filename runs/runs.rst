@@ -231,3 +231,14 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - 33,185 (layout check)
      - top_routed.rst
+   * - patch run 5 (fourth round: clock repeater split and moved), whole sign-off run, SIGNOFF PASS
+     - trn_top
+     - routed, GDS (variant patch4)
+     - +63.2 (sign-off, func)
+     - 0
+     - +7.9 (sign-off, FF)
+     - 0 (incremental)
+     - 0 (router and deck)
+     - 202,500 die
+     - 33,186 (one repeater more than patch run 4)
+     - top_routed.rst

@@ -17,16 +17,16 @@ trn_channel,wire_length_um,282533
 trn_top,bench_point_cycles,272
 trn_top,bench_sweep_end_ns,3219
 trn_top,bench_sweep_start_ns,1028
-trn_top,cell_area_um2,4279.64
+trn_top,cell_area_um2,4279.87
 trn_top,core_area_um2,199501
 trn_top,die_area_um2,202500
 trn_top,excepted_endpoints,354
 trn_top,exceptions,9
-trn_top,hold_slack_ns,0.007968
+trn_top,hold_slack_ns,0.007851
 trn_top,max_delays_ns,1
 trn_top,period_ns,1
-trn_top,power_mw,288.337
-trn_top,setup_slack_ns,0.063295
+trn_top,power_mw,288.336
+trn_top,setup_slack_ns,0.063239
 trn_top,synth_cells,17590
 trn_top,timed_endpoints,29446
-trn_top,wire_length_um,316149
+trn_top,wire_length_um,316123

@@ -705,3 +705,23 @@ build/signoff/trn_top_patch4``:
   FF, +14.8 ps at TT, +23.9 ps at SS; setup +63.2 ps at SS.
 - clocks: every item passes, clock slew 53.0 ps at TT (limit 60; 70.3 ps
   before). The group fails only on its pending row, which is removed.
+
+Whole sign-off run on the fourth round: ``signoff run
+signoff/trn_top.toml -j 9 --record --out build/signoff/trn_top`` (variant
+``patch4`` by default now, 75 min, beside the partition's patch round
+until that was stopped for memory):
+
+- **SIGNOFF PASS trn_top: 29 passed**; not applicable: frozen, antenna,
+  rebuilt, faults, record.
+- slack: hold +7.9 ps at FF, +14.8 ps at TT, +23.9 ps at SS (both modes);
+  setup +63.2 ps at SS in func mode, +600.7 ps in shift mode.
+- clocks: clock slew 53.0 ps at TT (limit 60), port skew 46.4 ps at SS
+  (limit 50).
+- drc 3 of 3 (0 violations on its 414 windows), lvs 7 of 7, ir 2 of 2,
+  routing 6 of 6, electrical 13 of 13, power, gatesim, mutants (2 of 2).
+
+The testbench was being extended in the same working tree while the run's
+mutants group ran (00:38 to 00:50; the group ran from 00:12 to 00:50), so
+that group may have built some mutants with a partly edited bench; the
+bench, coverage and gatesim groups had ended before the first edit. The
+groups that read the bench are run again on the committed bench, below.
