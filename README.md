@@ -12,17 +12,18 @@ SRAMs, management, sequencer, centering).
 
 ![trn_top routed](runs/trn_top_routed.png)
 
-The design is **not signed off** as a whole. This revision holds the
-specification, the full RTL at `NUM_SOURCES = 3` (frozen), the reference
-model and a testbench that passes all its runs and the mutant bars, the
-constraints by mode, and both levels routed to GDS through their ECO
-stages, which repair on the routed database's parasitics and route the
-level again. The partition is **SIGNOFF PASS**. The top goes on through
-patch rounds on its routed database (`make trn_top-patch`). The third
-round (variant `patch3`), which sign-off and the checks now read, passes
-27 sign-off groups and every slack item (hold +8.0 ps at FF, setup
-+63.3 ps at SS); only clock slew at TT stays open (9 pins, 70.3 ps), as
-`signoff/pending` and the table below say. `runs/` records each run.
+Both levels are **SIGNOFF PASS** in the sign-off command's whole runs:
+the partition on its ECO result, the top on its fourth patch round
+(variant `patch4`). This revision holds the specification, the full RTL at
+`NUM_SOURCES = 3` (frozen), the reference model and a testbench that
+passes all its runs and the mutant bars, the constraints by mode, and both
+levels routed to GDS through their ECO stages and, at the top, the patch
+rounds on the routed database (`make trn_top-patch`). The design is not
+finished: the project's own checks still fail on two items, which the
+table below gives. Flat timing places port registers outside the
++-30 ps band about the mean clock arrival (up to +36.0 ps), and 64 clock
+tree pins inside the partition copies read up to 90.6 ps at SS against
+80 ps. `runs/` records each run.
 
 ## Targets and results
 
@@ -43,13 +44,13 @@ table of runs and a record of each.
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
-| Whole sign-off run, top | SIGNOFF PASS | OPEN on patch run 4 (variant `patch3`): 27 groups pass (drc 0, lvs, ir, routing, electrical, every slack item: hold +8.0 ps at FF, setup +63.3 ps at SS); clocks 70.3 ps at TT on 9 pins; the verdict reads FAIL only from the stale hold row of `signoff/pending`, since removed. Patch run 3 (`patch2`): 128 hold endpoints at FF (worst -15.9 ps). Patch run 2 (`patch`): 4 slew pins, 13 hold endpoints (-9.4 ps), 7 clock pins (105.0 ps) | runs/top_routed.rst, patch runs 2 to 4 |
+| Whole sign-off run, top | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass) on patch run 5 (variant `patch4`): hold +7.9 ps at FF, setup +63.2 ps at SS, clock slew 53.0 ps at TT (limit 60), drc 0 on 414 windows, lvs, ir. Before it: patch run 4 (`patch3`) open on clock slew only (70.3 ps at TT on 9 pins); patch run 3 (`patch2`) 128 hold endpoints at FF (-15.9 ps) | runs/top_routed.rst, patch runs 2 to 5 |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
 | IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10%, sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, patch run 2 |
-| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 9.54% and 4.25% (pass; 10.93% in ECO run 6, before the first patch round removed 1,000 surplus hold buffers) | runs/project_checks.rst, run 6 |
-| Clock slew | 80 ps | fail: 65 tree pins over 80 ps at SS, 64 of them the partition copies' own (up to 90.6 ps at `clkbuf_leaf_107_clk_regs/A`; the partition passes its sign-off clocks group at TT, 21.3 ps) and the top's `g_boundary[2].u_input_gate` (84.8 ps); sign-off at TT 70.3 ps (limit 60) on 9 top pins | runs/project_checks.rst, run 6; runs/top_routed.rst, patch run 3 |
-| Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); patch run 3 (second round): 204 nets routed again, 0 violations; sign-off drc 0 violations on its 414 windows in both | runs/top_routed.rst, patch runs 2 and 3 |
-| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers | scan shift pass at both levels (10 and 46 chains); four-state reset pass; Gray pointer proof pass; layout figures pass at both levels; flat timing fails on hold into `g_boundary[1]` (-23.4 ps at FF, as sign-off) and the +-30 ps port-register band (up to +35.5 ps); every `phy_rdata` and `phy_wdata` bit passes; clock slew fails (partition tree pins at SS) | runs/project_checks.rst, run 6 |
+| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 9.67% and 4.24% (pass; 10.93% in ECO run 6, before the first patch round removed 1,000 surplus hold buffers) | runs/project_checks.rst, run 7 |
+| Clock slew | 80 ps | fail: 64 tree pins over 80 ps at SS, all the partition copies' own (up to 90.6 ps at `clkbuf_leaf_107_clk_regs/A`, on three long upper nets of the partition's register tree; the partition passes its sign-off clocks group at TT, 21.3 ps); every top pin is within 80 ps, and sign-off reads 53.0 ps at TT (limit 60) | runs/project_checks.rst, run 8; runs/channel_clock.rst |
+| Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); later rounds route only their changed nets, 0 violations (patch run 5: 5 nets, 316,122 um); sign-off drc 0 violations on its 414 windows | runs/top_routed.rst, patch runs 2 to 5 |
+| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers | scan shift pass at both levels (10 and 46 chains); four-state reset pass; Gray pointer proof pass; layout figures pass at both levels (top hold buffers 9.67%); flat timing passes setup (+41.2 ps) and hold (+0.3 ps at FF) and every `phy_rdata` and `phy_wdata` bit, and fails on the +-30 ps port-register band (up to +36.0 ps at SS in func mode, -32.8 ps in shift mode); clock slew fails (partition tree pins at SS) | runs/project_checks.rst, runs 7 and 8 |
 | Top clock balance (DR-1) | port registers within 60 ps across the partitions | 50.2 ps at SS, 38.5 ps at FF (pass; 46.5 and 33.9 in ECO run 6); the register tree balanced on routed parasitics to the partitions' arrival + 25 ps | runs/project_checks.rst, run 6; runs/top_routed.rst, ECO run 6 |
 
 Figures are from the runs of the commit that added this table; placement
