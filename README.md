@@ -40,7 +40,7 @@ table of runs and a record of each.
 | Core clock at SS, routed partition | 1.0 GHz | met after its ECO: setup +36.3 ps (a scan output's budget; +183.5 ps inside), hold +6.5 ps (sign-off slack group, all modes and corners); 0 router violations, 0 DRC | runs/channel_signoff.rst, ECO run 6 |
 | Point cost (`FIGURE point_cycles`) | 272 cycles | 272 | bench `test=workload` |
 | Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass, 28 s together | `make bench-top` |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 | `make mutants` |
+| Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 (bars met); the top's last draw left two survivors without a test that catches them: an inverted `low_generate` in one lane's error counter adder (`rtl/trn_sparse_adder.sv` line 51, in `u_channel2`) and `u_centering.tag_valid[6]` stuck at 1 in the logic of `scan_valid` (`rtl/trn_centering.sv` line 206) | `make mutants`; runs/top_routed.rst, patch run 5 |
 | Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
