@@ -21,13 +21,13 @@ package trn_ref_phy;
   int reset_cycles;
 
   // EYES AND SETTINGS IN FORCE
-  // corrupted beats of a point: 0 passes, 255 corrupts every beat
-  byte unsigned eye [2][2][ALL_LANES][VREFS][DELAYS];
+  // corrupted beats of a point: 0 passes, 255 corrupts every beat, 256 every bit of every beat
+  shortint unsigned eye [2][2][ALL_LANES][VREFS][DELAYS];
   int eye_bank;
   int bank_switch_point;
   int delay_now [2][ALL_LANES];
   int vref_now [2][ALL_LANES];
-  byte unsigned corrupt_now [2][ALL_LANES];
+  shortint unsigned corrupt_now [2][ALL_LANES];
   bit settings_pending;
   logic [31:0] settings_word;
 
@@ -156,7 +156,7 @@ package trn_ref_phy;
       direction = point / (ALL_LANES * VREFS * DELAYS);
       lane = (point / (VREFS * DELAYS)) % ALL_LANES;
       vref = (point / DELAYS) % VREFS;
-      eye[bank][direction][lane][vref][point % DELAYS] = 8'd255;
+      eye[bank][direction][lane][vref][point % DELAYS] = 16'd255;
     end
   endfunction
 
@@ -197,7 +197,7 @@ package trn_ref_phy;
             for (int lane = lane_first; lane <= lane_last; lane++) begin
               for (int vref = vref_first; vref <= vref_last; vref++) begin
                 for (int delay = delay_first; delay <= delay_last; delay++) begin
-                  eye[bank][d][LANES * c + lane][vref][delay] = 8'(beats);
+                  eye[bank][d][LANES * c + lane][vref][delay] = 16'(beats);
                 end
               end
             end
@@ -243,7 +243,8 @@ package trn_ref_phy;
   // beats flips one bit in each of them, bit k % 8 when writing and
   // (k + 4) % 8 when reading. A point that corrupts every beat flips one to
   // eight bits, varying with beat and lane, so the error counters see every
-  // increment.
+  // increment. A point that corrupts every bit flips all eight in every beat,
+  // so a burst of 256 beats counts 2048 in every lane.
   function beat_t corruption(int direction, int k);
     beat_t mask;
     int flip;
@@ -252,7 +253,9 @@ package trn_ref_phy;
     mask = '0;
     flip = (direction == 0) ? (k + 4) % 8 : k % 8;
     for (int i = 0; i < ALL_LANES; i++) begin
-      if (corrupt_now[direction][i] == 8'd255) begin
+      if (corrupt_now[direction][i] == 16'd256) begin
+        mask[8 * i +: 8] = 8'hFF;
+      end else if (corrupt_now[direction][i] == 16'd255) begin
         width = (k + i) % 8 + 1;
         bits = 16'((1 << width) - 1) << flip;
         mask[8 * i +: 8] = bits[7:0] | bits[15:8];

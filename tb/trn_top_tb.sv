@@ -424,6 +424,19 @@ module trn_top_tb;
       end
     endtask
 
+    // Wait for the last beat of the sweep
+    task wait_sweep_end();
+      int waited = 0;
+      while (!trn_ref_phy::sweep_done && waited < 20000) begin
+        clocks(1);
+        waited++;
+      end
+      if (!trn_ref_phy::sweep_done) begin
+        model.fail($sformatf("sweep does not finish: %0d of %0d points closed", model.points,
+                             trn_ref_phy::sweep_points));
+      end
+    endtask
+
     // Sustained read sweep of 256-beat bursts on all four channels
     task test_workload();
       load_eyes("tests/cases/workload.txt", 0);
@@ -561,11 +574,12 @@ module trn_top_tb;
       end
     endfunction
 
-    // rst_n alone in a sweep, in request packets and in a long response
+    // rst_n alone in a sweep, in request packets, in a long response and in the centering
     task test_reset_core();
       logic [31:0] data [$];
       logic [31:0] words [$];
       logic [31:0] none [$];
+      logic [31:0] one_row [$];
       trn_mgmt_response response;
       int seq;
       int seqs [$];
@@ -636,6 +650,21 @@ module trn_top_tb;
       configure(20, 27, 8, 9, 1, 7, 8, 18);
       train(0);
       check_records(0, 0);
+      // mid-centering, once in each of the eight cycles of a row read
+      // The training after each cut must write every record of channel 0 to its
+      // own place. The cuts are one cycle apart, so they meet every word of a
+      // row whatever the engine's read latency.
+      load_eyes("tests/cases/centering_reset.txt", 0);
+      one_row = '{32'h1F18, 32'h0A0A, 32'd1, 32'd7, 32'd8, 32'd18};
+      for (int offset = 0; offset < 8; offset++) begin
+        start_training(0, one_row);
+        wait_sweep_end();
+        clocks(80 + offset);
+        pulse_reset(1, 0);
+        start_training(0, one_row);
+        finish_training();
+        check_read(7, 'h1000, LANES);
+      end
     endtask
 
     // mgmt_rst_n alone in a sweep, in a request packet and in a long response
@@ -914,6 +943,19 @@ module trn_top_tb;
       check_counts(4'b1000);
       apply(0);
       check_read(7, 9, 1);
+      // thresholds around the largest counts, 1152 at delay 40 and 2048 at delay 41
+      load_eyes("tests/cases/full_count.txt", 0);
+      write_one(0, 'h70, 32'd2047);
+      write_one(1, 'h70, 32'd2048);
+      write_one(2, 'h70, 32'd1152);
+      write_one(3, 'h70, 32'd1151);
+      configure(40, 41, 20, 20, 1, 255, 16, 32);
+      train(0);
+      check_counts(4'hF);
+      check_maps(4'hF, 20, 20, 5, 5);
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        check_read(7, 'h1000 + LANES * channel, 8);
+      end
     endtask
 
     // Read and write trainings, apply, rst_n, and three read trainings in a row
