@@ -75,3 +75,20 @@ put the unchanged partition at +1.3 to +63.2 ps, far from the extracted
 figures. The round has not been run to a routed result; the partition's
 ECO detailed route took 1 h 48 min (ECO run 6), and the top must be judged
 again on new views after it.
+
+The band at the top
+===================
+
+Flat timing on the top's fourth patch round (runs/project_checks.rst, run
+8) gives each partition copy's port registers a spread of 38.1 ps at SS,
+offset by the top's partition branches: the earliest port register of
+``u_channel0`` to ``u_channel3`` comes at 594.8, 606.8, 599.5 and 605.9 ps.
+The mean over all registers is 609.1 ps in func mode and 627.6 ps in shift
+mode, so a copy passes both modes only if its earliest port register comes
+between 597.6 ps (shift: no register more than 30 ps before 627.6) and
+601.0 ps (func: none more than 30 ps after 609.1, with 38.1 ps of spread).
+That window is 3.4 ps wide. ``u_channel2`` lies in it; ``u_channel0`` would
+need its clock 2.8 to 6.2 ps later, ``u_channel1`` 5.8 to 9.2 ps earlier
+and ``u_channel3`` 4.9 to 8.3 ps earlier, and the means move with them.
+The copies' own spread is what leaves so narrow a window; at 28 ps it
+would be 13 ps wide.
