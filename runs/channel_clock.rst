@@ -72,9 +72,56 @@ for the far part of the sinks) and swaps the 32 leaf buffers. Its effect
 could not be judged before routing: the split nets have no parasitics in
 the session, and placement estimates (``estimate_parasitics -placement``)
 put the unchanged partition at +1.3 to +63.2 ps, far from the extracted
-figures. The round has not been run to a routed result; the partition's
-ECO detailed route took 1 h 48 min (ECO run 6), and the top must be judged
-again on new views after it.
+figures.
+
+Partition patch run 1
+=====================
+
+The round (variant ``patch``, 8 threads, started from a copy of
+``flow/common/eco_patch.tcl``) split the three nets, swapped the 32 leaf
+buffers, inserted one buffer for a slew pin and one hold buffer (5 ps
+margin), and routed 13 nets again: 950, 696, 697, 2, 0 violations,
+44 min 50 s, 18.6 GB peak, 282,607 um. A first attempt, started beside the
+top's whole sign-off run, was stopped by the kernel for memory in its
+third iteration.
+
+Measured on the round's own extraction at SS as above, and by ``signoff
+run signoff/trn_channel.toml -D variant=patch -j 5 --only
+slack,electrical,clocks --out build/signoff/trn_channel_patch``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO run 6
+     - Patch run 1
+   * - clock slew at SS, worst (pins over 80 ps)
+     - 90.6 ps (16)
+     - 73.5 ps at ``sram_clock_feed_1/A`` (0)
+   * - port registers from the mean of all registers, SS
+     - -0.6 to +39.7 ps (spread 40.3)
+     - +4.2 to +33.9 ps (spread 29.7)
+   * - sign-off hold, worst (FF)
+     - +6.5 ps
+     - +2.7 ps
+   * - sign-off setup, worst (SS)
+     - +36.3 ps
+     - +43.6 ps
+   * - sign-off port skew at SS (limit 50 ps)
+     - n/a
+     - 33.5 ps
+   * - sign-off electrical, slack, clocks
+     - pass
+     - pass
+
+The slow corner's clock slew is met inside the partition, and the port
+registers' spread is a quarter narrower, which widens the top's window
+for both modes from 3.4 to about 14 ps. Their mean is still 19 ps after
+the mean of all registers. Hold inside the partition fell to +2.7 ps,
+less than the 4 to 6 ps by which flat timing reads a block's hold worse
+than the block alone. The round is not yet on the path to the views:
+the partition needs its whole sign-off run, new views, and the top
+judged again on them (flat timing too) before its defaults move.
 
 The band at the top
 ===================
