@@ -725,3 +725,45 @@ mutants group ran (00:38 to 00:50; the group ran from 00:12 to 00:50), so
 that group may have built some mutants with a partly edited bench; the
 bench, coverage and gatesim groups had ended before the first edit. The
 groups that read the bench are run again on the committed bench, below.
+
+Function groups on the committed bench, after two checks were added to
+it (a core reset in each cycle of a centering row read; error counts of
+1152 and 2048 in every lane): ``signoff run signoff/trn_top.toml --only
+lock,design,bench,coverage,mutants,gatesim -j 4``, and the same on
+``signoff/trn_channel.toml`` at ``-j 3``. All six groups pass at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trn_top
+     - trn_channel
+   * - bench
+     - 12 of 12 runs, 23.9 s of simulation
+     - 12 of 12 runs, 22.8 s
+   * - coverage, lines and branches
+     - 99.5%, 98.8%
+     - 99.1%, 98.3%
+   * - mutants, all and control
+     - 29 of 30 (1 set aside), 20 of 20
+     - 28 of 30, 17 of 20
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+
+The centering mutant that survived the earlier draw (``tag_valid[6]``
+stuck at 1 in the logic of ``scan_valid``) is now caught by ``reset_core``.
+Survivors that remain:
+
+- top, ``rtl/trn_sparse_adder.sv`` line 51, ``g_block[2].low_generate``
+  inverted in one lane's error counter adder. The counter's second input
+  is at most 8, so that term is 0 unless the count reaches 3,072, and a
+  point counts at most 2,048 (256 beats of 8 bits); no run in function
+  mode reaches it.
+- partition, ``rtl/trn_sparse_adder.sv`` lines 47 and 61, two more
+  counter adder bits in single lanes.
+- partition, control: ``pt_check_reg`` inverted as the condition in
+  ``rtl/trn_channel.sv`` line 248 (logic of ``point_word_first``), and the
+  compare enable held at 1 in line 242. Neither has a test that catches
+  it yet.

@@ -39,9 +39,9 @@ table of runs and a record of each.
 | Partition utilization | 53% | 50.8% placed (51% reported by the placer) | CI flow, check_floorplan |
 | Core clock at SS, routed partition | 1.0 GHz | met after its ECO: setup +36.3 ps (a scan output's budget; +183.5 ps inside), hold +6.5 ps (sign-off slack group, all modes and corners); 0 router violations, 0 DRC | runs/channel_signoff.rst, ECO run 6 |
 | Point cost (`FIGURE point_cycles`) | 272 cycles | 272 | bench `test=workload` |
-| Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass, 28 s together | `make bench-top` |
-| Mutants | 26 of 30, 14 of 20 | top 28 and 20, channel 28 and 17 (bars met); the top's last draw left two survivors without a test that catches them: an inverted `low_generate` in one lane's error counter adder (`rtl/trn_sparse_adder.sv` line 51, in `u_channel2`) and `u_centering.tag_valid[6]` stuck at 1 in the logic of `scan_valid` (`rtl/trn_centering.sv` line 206) | `make mutants`; runs/top_routed.rst, patch run 5 |
-| Coverage | 90% lines and branches | lines 99.5%, branches 98.8% (top) | `make coverage` |
+| Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass at both levels, 23.9 s of simulation (top) | runs/top_routed.rst, function groups after patch run 5 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 20, channel 28 and 17 (bars met). Survivors without a catching test: one error counter adder bit in the top's draw (`rtl/trn_sparse_adder.sv` line 51; it changes the sum only at counts of 3,072 and more, which a point never reaches), two adder bits and two control mutants in the partition's draw (`rtl/trn_channel.sv` lines 242 and 248) | runs/top_routed.rst, function groups after patch run 5 |
+| Coverage | 90% lines and branches | top lines 99.5%, branches 98.8%; channel 99.1% and 98.3% | runs/top_routed.rst, function groups after patch run 5 |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
 | Whole sign-off run, top | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass) on patch run 5 (variant `patch4`): hold +7.9 ps at FF, setup +63.2 ps at SS, clock slew 53.0 ps at TT (limit 60), drc 0 on 414 windows, lvs, ir. Before it: patch run 4 (`patch3`) open on clock slew only (70.3 ps at TT on 9 pins); patch run 3 (`patch2`) 128 hold endpoints at FF (-15.9 ps) | runs/top_routed.rst, patch runs 2 to 5 |
