@@ -23,7 +23,10 @@ finished: the project's own checks still fail on two items, which the
 table below gives. Flat timing places port registers outside the
 +-30 ps band about the mean clock arrival (up to +36.0 ps), and 64 clock
 tree pins inside the partition copies read up to 90.6 ps at SS against
-80 ps. `runs/` records each run.
+80 ps. A patch round on the partition meets that slew (73.5 ps) and
+narrows the port registers' spread from 40.3 to 29.7 ps, with hold
++2.7 ps at FF in a partial sign-off run; it is not yet the source of the
+partition's views (runs/channel_clock.rst). `runs/` records each run.
 
 ## Targets and results
 
@@ -104,6 +107,7 @@ KLayout.
 | `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
 | `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; `make signoff` builds up to the variant `patch3`, which its sign-off run and checks read; the variant `patch4` is built by its own target `build/trn_top/results/asap7/trn_top/patch4/6_final.gds` |
+| `make trn_channel-patch` | the partition's patch round (variant `patch`, `flow/trn_channel/patch.mk`): its three long upper clock nets split and 32 leaf buffers in SLVT, for the clock slew at SS and the port registers' spread; judged in part (runs/channel_clock.rst), not yet the source of the partition's views |
 | `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
