@@ -92,13 +92,18 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 # rounds, each in a variant of its own on the previous round's result, and
 # routes again, only the nets that changed or the whole level
 # (PATCH_REROUTE); the flow's own fill, final report and GDS steps follow.
-# PATCH_VARIANT is the round that the top's sign-off run reads.
+# PATCH_VARIANT is the top's last round, and CHANNEL_PATCH_VARIANT the
+# partition's, whose views and layout the top's final variant takes.
 PATCH_VARIANT = patch4
+CHANNEL_PATCH_VARIANT = patch2
+TOP_FINAL_VARIANT = final
 
 .PHONY: trn_top-patch
 trn_top-patch:
 	$(MAKE) -f flow/flow.mk trn_top-eco
 	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds
+	$(MAKE) -f flow/flow.mk trn_channel-patch-views
+	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/6_final.gds
 
 # A round (variant $(2)) of the level $(1) on the routed result of its
 # variant $(3), with the settings in flow/$(1)/$(2).mk
@@ -120,13 +125,14 @@ $(eval $(call patch_round,trn_top,patch2,patch))
 $(eval $(call patch_round,trn_top,patch3,patch2))
 $(eval $(call patch_round,trn_top,patch4,patch3))
 
-# The partition's round on its ECO result (clock slew at SS and the port
-# registers' arrival band), not yet on the path to the views
+# The partition's rounds on its ECO result: clock slew at SS and the port
+# registers' arrival band, then the phy_rdata hold that flat timing reads
 .PHONY: trn_channel-patch
 trn_channel-patch:
 	$(MAKE) -f flow/flow.mk trn_channel-eco
-	$(MAKE) -f flow/flow.mk $(call results_of,trn_channel,patch)/6_final.gds
+	$(MAKE) -f flow/flow.mk $(call results_of,trn_channel,$(CHANNEL_PATCH_VARIANT))/6_final.gds
 $(eval $(call patch_round,trn_channel,patch,$(ECO_VARIANT)))
+$(eval $(call patch_round,trn_channel,patch2,patch))
 
 # PARTITION VIEWS
 # Abstract LEF and one Liberty model a corner, from the partition after its
@@ -144,18 +150,49 @@ else
 endif
 	$(MAKE) -f flow/flow.mk $(CHANNEL_VIEWS)/trn_channel.lef
 
-$(CHANNEL_VIEWS)/trn_channel.lef: $(call results_of,trn_channel,$(VIEW_VARIANT))/$(VIEW_SOURCE).odb flow/trn_channel/views.tcl
+# Views of the partition's routed database $(2)/$(3) in the folder $(1)
+define views_rule
+$(1)/trn_channel.lef: $$(call results_of,trn_channel,$(2))/$(3).odb flow/trn_channel/views.tcl
 	for corner in slow fast typical; do \
-	  $(ORFS) $(call orfs_args,trn_channel) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) \
-	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) RUN_SCRIPT=flow/trn_channel/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$corner run; \
+	  $$(ORFS) $$(call orfs_args,trn_channel) FLOW_VARIANT=$(2) CORNERS=$$$$corner VIEW_SOURCE=$(3) \
+	    CHANNEL_VIEWS=$(1) RUN_SCRIPT=flow/trn_channel/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$$$corner run; \
 	done
-	test -s $(CHANNEL_VIEWS)/trn_channel_slow.lib
-	test -s $(CHANNEL_VIEWS)/trn_channel_fast.lib
-	test -s $(CHANNEL_VIEWS)/trn_channel_typical.lib
-	test -s $@
+	test -s $(1)/trn_channel_slow.lib
+	test -s $(1)/trn_channel_fast.lib
+	test -s $(1)/trn_channel_typical.lib
+	test -s $$@
+endef
+$(eval $(call views_rule,$(CHANNEL_VIEWS),$(VIEW_VARIANT),$(VIEW_SOURCE)))
+
+# Views of the partition's last round, which the top's final variant reads
+CHANNEL_PATCH_VIEWS = $(CURDIR)/build/trn_channel/views/$(CHANNEL_PATCH_VARIANT)
+CHANNEL_PATCH_GDS = $(CURDIR)/$(call results_of,trn_channel,$(CHANNEL_PATCH_VARIANT))/6_final.gds
+ifneq ($(CHANNEL_VIEWS),$(CHANNEL_PATCH_VIEWS))
+$(eval $(call views_rule,$(CHANNEL_PATCH_VIEWS),$(CHANNEL_PATCH_VARIANT),6_final))
+endif
+
+.PHONY: trn_channel-patch-views
+trn_channel-patch-views:
+	$(MAKE) -f flow/flow.mk trn_channel-patch
+	$(MAKE) -f flow/flow.mk $(CHANNEL_PATCH_VIEWS)/trn_channel.lef
 
 trn_top-synth trn_top-floorplan trn_top-gp trn_top-place: trn_channel-views
+
+# TOP FINAL LAYOUT
+# The top's last routed database, unchanged, finished again with the
+# partition's last views and layout, so that its GDS holds the partition
+# as the partition's own sign-off judged it. The partition's rounds keep
+# its pins and abstract.
+$(call results_of,trn_top,$(TOP_FINAL_VARIANT))/6_final.gds: $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds \
+    $(CHANNEL_PATCH_VIEWS)/trn_channel.lef $(CHANNEL_PATCH_GDS)
+	cmp $(CHANNEL_VIEWS)/trn_channel.lef $(CHANNEL_PATCH_VIEWS)/trn_channel.lef
+	mkdir -p $(call results_of,trn_top,$(TOP_FINAL_VARIANT))
+	cp $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.odb $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/5_route.odb
+	cp $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.sdc $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/5_route.sdc
+	$(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
+	  CHANNEL_VIEWS=$(CHANNEL_PATCH_VIEWS) CHANNEL_GDS=$(CHANNEL_PATCH_GDS) do-finish do-gds
+	test -s $@
 
 # PICTURES
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

@@ -64,8 +64,8 @@ export MAX_ROUTING_LAYER = M6
 
 export OR_SEED = 1
 
-# The patch round on the routed ECO result (flow/common/eco_patch.tcl) takes
-# its settings from flow/trn_channel/<variant>.mk
-ifneq ($(filter patch,$(FLOW_VARIANT)),)
+# The patch rounds on the routed ECO result (flow/common/eco_patch.tcl) take
+# their settings from flow/trn_channel/<variant>.mk
+ifneq ($(filter patch patch2,$(FLOW_VARIANT)),)
 include flow/trn_channel/$(FLOW_VARIANT).mk
 endif
