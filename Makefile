@@ -83,7 +83,7 @@ signoff-runs:
 
 project-checks:
 	status=0; \
-	for check in check-flat-timing check-layout check-clock-slew check-scan-shift check-xprop check-gray; do \
+	for check in check-flat-timing check-layout check-clock-slew check-scan-shift check-xprop check-gray check-mutant-proofs; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
