@@ -194,6 +194,52 @@ $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/6_final.gds: $(call results_of,t
 	  CHANNEL_VIEWS=$(CHANNEL_PATCH_VIEWS) CHANNEL_GDS=$(CHANNEL_PATCH_GDS) do-finish do-gds
 	test -s $@
 
+# HAND-OFF
+# Final layout, abstract, timing model a corner, netlist, parasitics and
+# flat constraints a mode of each level, in build/handoff/LEVEL. The
+# partition's abstract and models are its views for the top.
+HANDOFF = build/handoff
+HANDOFF_MODES = func shift
+handoff_results = $(call results_of,$(1),$(if $(filter trn_top,$(1)),$(TOP_FINAL_VARIANT),$(CHANNEL_PATCH_VARIANT)))
+
+# handoff_copy LEVEL: layout, netlist and parasitics
+define handoff_copy
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call handoff_results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(call handoff_results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+endef
+
+# handoff_sdc LEVEL VIEWS: one session a mode, at the slow corner
+define handoff_sdc
+	for mode in $(HANDOFF_MODES); do \
+	  $(ORFS) $(call orfs_args,$(1)) FLOW_VARIANT=$(notdir $(call handoff_results,$(1))) CORNERS=slow \
+	    CHANNEL_VIEWS=$(2) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1) HANDOFF_MODE=$$mode \
+	    RUN_SCRIPT=flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$mode run || exit 1; \
+	  test -s $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+	done
+endef
+
+.PHONY: handoff
+handoff: trn_top-patch
+	rm -rf $(HANDOFF)
+	$(call handoff_copy,trn_channel)
+	for corner in slow fast typical; do \
+	  cp $(CHANNEL_PATCH_VIEWS)/trn_channel_$$corner.lib $(HANDOFF)/trn_channel/trn_channel_$$corner.lib; \
+	done
+	cp $(CHANNEL_PATCH_VIEWS)/trn_channel.lef $(HANDOFF)/trn_channel/trn_channel.lef
+	$(call handoff_sdc,trn_channel,$(CHANNEL_PATCH_VIEWS))
+	$(call handoff_copy,trn_top)
+	for corner in slow fast typical; do \
+	  $(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(TOP_FINAL_VARIANT) CORNERS=$$corner \
+	    CHANNEL_VIEWS=$(CHANNEL_PATCH_VIEWS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/trn_top HANDOFF_CLOCKS="clk 1000 mgmt_clk 5000" \
+	    RUN_SCRIPT=flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
+	  test -s $(HANDOFF)/trn_top/trn_top_$$corner.lib || exit 1; \
+	done
+	test -s $(HANDOFF)/trn_top/trn_top.lef
+	$(call handoff_sdc,trn_top,$(CHANNEL_PATCH_VIEWS))
+	ls -l $(HANDOFF)/trn_channel $(HANDOFF)/trn_top
+
 # PICTURES
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

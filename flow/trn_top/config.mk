@@ -23,6 +23,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_typical.lib
 
 # SYNTHESIS
 export ASAP7_USE_VT = LVT RVT SLVT
