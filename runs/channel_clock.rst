@@ -139,3 +139,112 @@ need its clock 2.8 to 6.2 ps later, ``u_channel1`` 5.8 to 9.2 ps earlier
 and ``u_channel3`` 4.9 to 8.3 ps earlier, and the means move with them.
 The copies' own spread is what leaves so narrow a window; at 28 ps it
 would be 13 ps wide.
+
+Patch run 1, whole sign-off and flat timing
+===========================================
+
+Whole sign-off run on the first round: ``signoff run
+signoff/trn_channel.toml -D variant=patch -j 8 --record --out
+build/signoff_channel_patch`` gives **SIGNOFF PASS trn_channel, 27
+passed** in 977 s (hold +2.7 ps at FF, setup +43.6 ps at SS). Its views
+(``build/trn_channel/views/patch``, one corner a session) have the same
+abstract LEF as those of ECO run 6, byte for byte, and a mean clock
+insertion of 240.5 ps at SS and 145.5 ps at FF (240.4 and 146.0 before).
+The top's partial run on them (``signoff run signoff/trn_top.toml -D
+channel_variant=patch -D channel_views=patch --only
+slack,electrical,clocks -j 4``) passes all three groups, with hold +7.9 ps
+and setup +49.3 ps.
+
+Flat timing of the top's fourth patch round with this partition (project
+checks, ``CHECKS_CHANNEL_FINAL=patch``) passes the clock slew check at
+both corners and modes and the port-register band in all four runs, but
+fails hold on ``phy_rdata`` at SS in func mode:
+
+.. code-block:: text
+
+   FAIL: worst hold slack -15.2 ps (limit 0)
+   FAIL: phy_rdata[1151:576] (u_channel1) hold worst slack -15.2 ps at phy_rdata[951], 28 bits below 0 (limit 0)
+   FAIL: phy_rdata[2303:1728] (u_channel3) hold worst slack -14.4 ps at phy_rdata[2103], 28 bits below 0 (limit 0)
+   PASS: u_channel1 port registers at 611.6 to 638.6 ps, +2.5 to +29.4 ps from the mean, 0 outside (limit +-30 ps)
+   PASS: port register spread across partitions 39.0 ps (limit 60 ps)
+
+The worst capture clock, at ``read_port[7]`` of ``g_group[5].g_lane[6]``
+in ``u_channel1``, comes 24 ps later than in the ECO result. The path is
+the same down to ``clkbuf_1_1_0_clk_regs``, whose load went from 8.4 to
+19.4 fF (slew 23.4 to 41.1 ps), and ``clkbuf_2_2_0_clk_regs`` (7.0 to
+13.9 fF): the split placed each new buffer at the centre of its far
+sinks, so the wire to it now hangs on the parent net.
+``patch_clock_cluster_2_1`` sits 60 um above ``clkbuf_1_1_0_clk_regs``
+beside the SRAM clock feed, and ``patch_clock_cluster_1_1`` 50 um to the
+right of ``clkbuf_2_2_0_clk_regs``. The 171 port registers behind
+``clkbuf_3_4__f_clk_regs`` moved from +3.1..+9.7 to +27.3..+33.9 ps from
+the mean.
+
+Moving the new buffers next to their parents would bring those groups
+back, but also the groups behind ``clkbuf_3_7__f_clk_regs`` (+8.7 ps),
+and the band's lower edge in shift mode has 1.8 ps to spare in
+``u_channel0`` (599.6 ps against 597.8). The clocks therefore stay, and
+the second round adds delay on the data side.
+
+Partition patch run 2
+=====================
+
+The second round (variant ``patch2``, ``flow/trn_channel/patch2.mk``, 10
+threads) starts from a copy of the first round's routed result. It puts
+one ``BUFx2_ASAP7_75t_R`` in front of the D pin of each of the 39 read
+port registers whose ``phy_rdata`` hold read under 8 ps in any copy at
+SS in func mode (``PATCH_HOLD_PINS``). The session itself reads them at
++26 to +36 ps, since the partition's SDC counts the input budget from the
+partition's own clock. No clock cell changes. The router routed 78 nets
+again, 399, 365, 363 and 0 violations, in 33 min (19.5 GB peak,
+282,631 um).
+
+Whole sign-off run, ``signoff run signoff/trn_channel.toml -D
+variant=patch2 -j 6 --record --out build/signoff_channel_patch2``:
+**SIGNOFF PASS trn_channel, 27 passed**, with hold +2.7 ps at FF and setup
++43.5 ps at SS. Views written to ``build/trn_channel/views/patch2`` (same
+LEF; insertion 240.4 ps at SS, 145.4 ps at FF).
+
+Flat timing and clock slew of the top's fourth round with this partition
+(``CHECKS_CHANNEL_FINAL=patch2``) pass every item in both modes at both
+corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flat, SS func unless named)
+     - ECO run 6 partition
+     - Patch run 1
+     - Patch run 2
+   * - worst hold, SS func
+     - +8.5 ps
+     - -15.2 ps (28 ``phy_rdata`` bits in ``u_channel1``)
+     - +7.8 ps
+   * - worst hold, FF func
+     - +0.3 ps
+     - +0.4 ps
+     - +0.3 ps
+   * - port registers from the mean, all copies, func
+     - -14.3 to +36.0 ps (98 outside)
+     - -9.6 to +29.4 ps
+     - -9.5 to +29.5 ps
+   * - port registers from the mean, all copies, shift
+     - down to -32.8 ps
+     - -28.3 to +10.8 ps
+     - -28.3 to +10.8 ps
+   * - clock tree pins over 80 ps at SS
+     - 64 (90.6 ps)
+     - 0
+     - 0
+
+The read port registers keep their clocks, so the band is as in the first
+round, and the added buffers give the 28 failing bits +7.8 ps or more. The
+``phy_rdata`` setup slack at SS in func mode is at least 80.7 ps in every
+copy with the first round and has not been read bit by bit since; the flat
+check's worst setup, +41.3 ps, is unchanged. The band's lower edge in
+shift mode keeps only 1.8 ps (``u_channel0`` at 599.6 ps against 597.8),
+and its upper edge in func mode 0.5 ps (``u_channel1`` at 638.7 ps against
+639.2), so any later change to the clocks of either level must be judged
+by flat timing again. The partition's second round is now the source of
+its views and layout at the top (runs/top_routed.rst, final layout), and
+the project's checks on it are run 9 of runs/project_checks.rst.

@@ -327,3 +327,46 @@ both fail, on the partition alone.
    * - clock slew
      - fail: the same 64 partition tree pins over 80 ps at SS (90.6 ps);
        every top pin of ``clk`` and ``mgmt_clk`` is within 80 ps
+
+Run 9: every check on the final layout
+======================================
+
+``make project-checks`` with the defaults that now read the top's variant
+``final`` and the partition's variant ``patch2`` (runs/channel_clock.rst,
+partition patch run 2; runs/top_routed.rst, final layout), 32 min 20 s
+for the seven checks. Every check passes, so ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - pass in both modes at SS and FF. Setup +41.3 ps at SS, hold +7.8 ps
+       at SS and +0.3 ps at FF (func), +18.3 and +5.0 ps in shift mode.
+       Every ``phy_rdata`` bit passes (worst hold +7.8 ps in
+       ``u_channel1``, +11.8 ps at FF). Port registers from the mean:
+       -9.5 to +29.5 ps in func mode at SS, -28.3 to +10.8 ps in shift
+       mode; spread across the partitions 39.1 ps at SS and 26.2 ps at FF
+       (limit 60 ps)
+   * - clock slew
+     - pass in both modes at SS and FF, every pin of both trees within
+       80 ps
+   * - layout figures, partition
+     - pass: hold buffers 9.82% of cell area (517.9 um2, 7,103 cells),
+       SLVT 11.79%, utilization 54.93%
+   * - layout figures, top
+     - pass: hold buffers 9.67%, SLVT 4.24%, channels 9.888 um
+   * - scan shift
+     - pass: 10 chains in the partition (641 bits in 584 cycles); 46 chains
+       and 25,490 flops at the top, through each partition copy
+   * - four-state reset, Gray pointers
+     - pass
+   * - mutant proofs (``make check-mutant-proofs``)
+     - pass, all four tasks: ``compare_lane`` count and gate,
+       ``point_attributes`` channel and top (about 12 min for the last)
+
+The hold margin at FF in func mode stays thin: +0.3 ps from
+``u_channel1/map_rdata[46]`` to the top's ``g_boundary[1].map_rdata[46]``,
+with six more ``g_boundary[1]`` registers under 1 ps. So does the port band
+(1.8 ps at its lower edge in shift mode).

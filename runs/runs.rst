@@ -176,6 +176,28 @@ without fill or taps, SRAMs aside.
      - 22,050 die
      - 37,766
      - channel_signoff.rst
+   * - partition patch run 1 (three clock nets split, 32 leaf buffers in SLVT), whole sign-off run: SIGNOFF PASS
+     - trn_channel
+     - routed, GDS (variant patch)
+     - +43.6
+     - 0
+     - +2.7
+     - 0 (incremental)
+     - 0 (router and deck)
+     - 22,050 die
+     - 37,771 (layout check)
+     - channel_clock.rst
+   * - partition patch run 2 (39 read port registers behind a buffer), whole sign-off run: SIGNOFF PASS
+     - trn_channel
+     - routed, GDS (variant patch2)
+     - +43.5
+     - 0
+     - +2.7
+     - 0 (incremental)
+     - 0 (router and deck)
+     - 22,050 die
+     - 37,810 (layout check)
+     - channel_clock.rst
    * - floorplan to GDS (run 5: M7 at 5.4 um, H-tree halves, scan-port buffers), whole sign-off run
      - trn_top
      - routed, GDS (variant base)
@@ -241,4 +263,15 @@ without fill or taps, SRAMs aside.
      - 0 (router and deck)
      - 202,500 die
      - 33,186 (one repeater more than patch run 4)
+     - top_routed.rst
+   * - final layout (fourth round's database finished with the partition's patch2 views and layout), whole sign-off run: SIGNOFF PASS
+     - trn_top
+     - routed, GDS (variant final)
+     - +49.3 (sign-off, func)
+     - 0
+     - +7.8 (sign-off, FF)
+     - 0 (as patch run 5)
+     - 0 (router and deck)
+     - 202,500 die
+     - 33,186 (layout check)
      - top_routed.rst

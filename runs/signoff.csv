@@ -2,18 +2,18 @@ name,figure,value
 trn_channel,bench_point_cycles,272
 trn_channel,bench_sweep_end_ns,3219
 trn_channel,bench_sweep_start_ns,1028
-trn_channel,cell_area_um2,5271.49
+trn_channel,cell_area_um2,5275.12
 trn_channel,core_area_um2,21263.4
 trn_channel,die_area_um2,22050
 trn_channel,excepted_endpoints,0
 trn_channel,exceptions,2
-trn_channel,hold_slack_ns,0.006512
+trn_channel,hold_slack_ns,0.002734
 trn_channel,period_ns,1
-trn_channel,power_mw,67.2947
-trn_channel,setup_slack_ns,0.036292
+trn_channel,power_mw,67.3691
+trn_channel,setup_slack_ns,0.043494
 trn_channel,synth_cells,27105
 trn_channel,timed_endpoints,23712
-trn_channel,wire_length_um,282533
+trn_channel,wire_length_um,282632
 trn_top,bench_point_cycles,272
 trn_top,bench_sweep_end_ns,3219
 trn_top,bench_sweep_start_ns,1028
@@ -22,11 +22,11 @@ trn_top,core_area_um2,199501
 trn_top,die_area_um2,202500
 trn_top,excepted_endpoints,354
 trn_top,exceptions,9
-trn_top,hold_slack_ns,0.007851
+trn_top,hold_slack_ns,0.007827
 trn_top,max_delays_ns,1
 trn_top,period_ns,1
-trn_top,power_mw,288.336
-trn_top,setup_slack_ns,0.063239
+trn_top,power_mw,288.634
+trn_top,setup_slack_ns,0.049306
 trn_top,synth_cells,17590
 trn_top,timed_endpoints,29446
 trn_top,wire_length_um,316123

@@ -767,3 +767,60 @@ Survivors that remain:
   ``rtl/trn_channel.sv`` line 248 (logic of ``point_word_first``), and the
   compare enable held at 1 in line 242. Neither has a test that catches
   it yet.
+
+Final layout: fourth round with the partition's second patch round
+==================================================================
+
+The partition's two patch rounds (runs/channel_clock.rst) keep its pins
+and abstract LEF, byte for byte, and change its timing views and layout.
+The top's variant ``final`` is the fourth round's routed database
+(``5_route.odb`` of ``patch4``), unchanged, put through the flow's fill,
+final report and GDS steps again with ``CHANNEL_VIEWS`` and
+``CHANNEL_GDS`` of the partition's variant ``patch2``
+(``flow/flow.mk``, top final layout), so that the merged GDS holds the
+partition that its own sign-off judged. The steps took 26 min.
+
+Before it, a partial run of the fourth round with the first round's views
+(``signoff run signoff/trn_top.toml -D channel_variant=patch -D
+channel_views=patch --only slack,electrical,clocks -j 4``) passed all
+three groups: hold +7.9 ps, setup +49.3 ps.
+
+Whole sign-off run on the final layout: ``signoff run
+signoff/trn_top.toml -j 10 --record --out build/signoff_top_final``
+(defaults: variant ``final``, partition views and layout of ``patch2``),
+**SIGNOFF PASS trn_top, 29 passed** in about 64 min, drc being the last
+group (3,676 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Patch run 5 (``patch4``, partition ``eco``)
+     - Final layout (``final``, partition ``patch2``)
+   * - setup, worst (SS, func)
+     - +63.2 ps
+     - +49.3 ps, ``phy_rdata[47]`` into ``u_channel0``
+   * - hold, worst (FF)
+     - +7.9 ps
+     - +7.8 ps, ``u_channel1/map_rdata[46]`` to ``g_boundary[1]``
+   * - clock slew at TT (limit 60 ps)
+     - 53.0 ps
+     - 53.0 ps
+   * - port skew (limit 50 ps)
+     - 46.4 ps
+     - 46.4 ps
+   * - static IR drop (limit 2%)
+     - 1.10%
+     - 1.10% on VDD, 1.03% on VSS
+   * - drc
+     - 0 on 414 windows
+     - 0 on 414 windows; 0 wires or cells differ between GDS and database
+   * - power
+     - n/a
+     - 288.6 mW
+
+The worst setup path is still a ``phy_rdata`` bit into ``u_channel0``
+(``phy_rdata[575]`` in patch run 5, ``phy_rdata[47]`` now), and it has
+13.9 ps less with the models of either patch round of the partition (the
+partial run on the first round's views read the same +49.3 ps). The project's checks on this layout pass
+(runs/project_checks.rst, run 9).

@@ -1,10 +1,11 @@
 include = "signoff/trn_channel.limits.toml"
 design = "designs/trn_channel.json"
 
-# The routed layout comes from the ECO stage (variant eco); -D variant=base
-# judges the routed layout before it
+# The routed layout comes from the second patch round on the ECO stage's
+# result (variant patch2); -D variant=patch judges the first round,
+# -D variant=eco the ECO stage, -D variant=base the layout before it
 [vars]
-variant = "eco"
+variant = "patch2"
 
 [files]
 synth = "build/trn_channel/results/asap7/trn_channel/base/1_2_yosys.v"

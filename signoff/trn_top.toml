@@ -1,12 +1,15 @@
 include = "signoff/trn_top.limits.toml"
 design = "designs/trn_top.json"
 
-# The routed layout comes from the fourth patch round on the ECO stage's
-# result (variant patch4); -D variant=patch judges the first round,
-# -D variant=eco the ECO stage's layout, -D variant=base the one before it
+# The routed layout is the fourth patch round's database (variant patch4),
+# finished again with the partition's second patch round (variant final);
+# -D variant=patch4 with -D channel_variant=eco -D channel_views=base
+# judges it with the partition's ECO result, -D variant=eco the top's ECO
+# stage, -D variant=base the layout before it
 [vars]
-variant = "patch4"
-channel_variant = "eco"
+variant = "final"
+channel_variant = "patch2"
+channel_views = "patch2"
 
 [files]
 synth = "build/trn_top/results/asap7/trn_top/base/1_2_yosys.v"
@@ -121,6 +124,6 @@ reason = "FIFO words, held in write-domain flops from their push; the read regis
 # The channel partition, hardened at its own level
 [[macro]]
 name = "trn_channel"
-lef = "build/trn_channel/views/base/trn_channel.lef"
+lef = "build/trn_channel/views/$channel_views/trn_channel.lef"
 gds = "build/trn_channel/results/asap7/trn_channel/$channel_variant/6_final.gds"
-lib = { slow = "build/trn_channel/views/base/trn_channel_slow.lib", fast = "build/trn_channel/views/base/trn_channel_fast.lib", typical = "build/trn_channel/views/base/trn_channel_typical.lib" }
+lib = { slow = "build/trn_channel/views/$channel_views/trn_channel_slow.lib", fast = "build/trn_channel/views/$channel_views/trn_channel_fast.lib", typical = "build/trn_channel/views/$channel_views/trn_channel_typical.lib" }

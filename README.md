@@ -12,21 +12,17 @@ SRAMs, management, sequencer, centering).
 
 ![trn_top routed](runs/trn_top_routed.png)
 
-Both levels are **SIGNOFF PASS** in the sign-off command's whole runs:
-the partition on its ECO result, the top on its fourth patch round
-(variant `patch4`). This revision holds the specification, the full RTL at
-`NUM_SOURCES = 3` (frozen), the reference model and a testbench that
-passes all its runs and the mutant bars, the constraints by mode, and both
-levels routed to GDS through their ECO stages and, at the top, the patch
-rounds on the routed database (`make trn_top-patch`). The design is not
-finished: the project's own checks still fail on two items, which the
-table below gives. Flat timing places port registers outside the
-+-30 ps band about the mean clock arrival (up to +36.0 ps), and 64 clock
-tree pins inside the partition copies read up to 90.6 ps at SS against
-80 ps. A patch round on the partition meets that slew (73.5 ps) and
-narrows the port registers' spread from 40.3 to 29.7 ps, with hold
-+2.7 ps at FF in a partial sign-off run; it is not yet the source of the
-partition's views (runs/channel_clock.rst). `runs/` records each run.
+Both levels are **SIGNOFF PASS** in the sign-off command's whole runs,
+and the project's own checks pass on the same layout: the partition on
+its second patch round (variant `patch2`), the top on its fourth patch
+round finished again with that partition (variant `final`). This revision
+holds the specification, the full RTL at `NUM_SOURCES = 3` (frozen), the
+reference model and a testbench that passes all its runs and the mutant
+bars, the constraints by mode, both levels routed to GDS through their ECO
+stages and patch rounds (`make trn_top-patch`), and the hand-off views
+(`make handoff`, doc/integration.rst). Two things are still open. The
+whole `make signoff` has not run from a clean checkout, and the ECO to the
+raised hold and transition limits has not started. `runs/` records each run.
 
 ## Targets and results
 
@@ -40,21 +36,21 @@ table of runs and a record of each.
 | Partition cells | planned 22,000, corrected to 27,000 | 26,801 at NUM_SOURCES 3 (36,938 at 9) | runs/synth_num_sources.rst |
 | Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
 | Partition utilization | 53% | 50.8% placed (51% reported by the placer) | CI flow, check_floorplan |
-| Core clock at SS, routed partition | 1.0 GHz | met after its ECO: setup +36.3 ps (a scan output's budget; +183.5 ps inside), hold +6.5 ps (sign-off slack group, all modes and corners); 0 router violations, 0 DRC | runs/channel_signoff.rst, ECO run 6 |
+| Core clock at SS, routed partition | 1.0 GHz | met on its second patch round: setup +43.5 ps (a scan output's budget), hold +2.7 ps (sign-off slack group, all modes and corners); 0 router violations, 0 DRC | runs/channel_clock.rst, partition patch run 2 |
 | Point cost (`FIGURE point_cycles`) | 272 cycles | 272 | bench `test=workload` |
 | Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass at both levels, 23.9 s of simulation (top) | runs/top_routed.rst, function groups after patch run 5 |
-| Mutants | 26 of 30, 14 of 20 | top 29 and 20, channel 28 and 17 (bars met). Survivors without a catching test: one error counter adder bit in the top's draw (`rtl/trn_sparse_adder.sv` line 51; it changes the sum only at counts of 3,072 and more, which a point never reaches), two adder bits and two control mutants in the partition's draw (`rtl/trn_channel.sv` lines 242 and 248) | runs/top_routed.rst, function groups after patch run 5 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 20, channel 28 and 17 (bars met). The survivors change nothing that the top can see, which SymbiYosys proves (`make check-mutant-proofs`): in the partition, two counter adder bits (`rtl/trn_sparse_adder.sv` lines 47 and 61; a point counts at most 2,048, so the carry out stays low, proved in the two drawn lanes), the compare enable held at 1 (`rtl/trn_channel.sv` line 242; the extra loads are never read) and `pt_check_reg` inverted or held at 1 (line 248; the top changes the point inputs only with a check, proved on the top's boundary registers). In the top, one adder bit (`rtl/trn_sparse_adder.sv` line 51) that only a count of 3,072 could reach, argued and not proved | runs/top_routed.rst, function groups after patch run 5; runs/project_checks.rst, run 9 |
 | Coverage | 90% lines and branches | top lines 99.5%, branches 98.8%; channel 99.1% and 98.3% | runs/top_routed.rst, function groups after patch run 5 |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
-| Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on ECO run 6 | runs/channel_signoff.rst, ECO run 6 |
-| Whole sign-off run, top | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass) on patch run 5 (variant `patch4`): hold +7.9 ps at FF, setup +63.2 ps at SS, clock slew 53.0 ps at TT (limit 60), drc 0 on 414 windows, lvs, ir. Before it: patch run 4 (`patch3`) open on clock slew only (70.3 ps at TT on 9 pins); patch run 3 (`patch2`) 128 hold endpoints at FF (-15.9 ps) | runs/top_routed.rst, patch runs 2 to 5 |
-| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | partition: hold +6.5 ps with 5 ps uncertainty; 0 pins over 150 ps, worst 120.9 ps at SS | runs/channel_signoff.rst, ECO run 6 |
+| Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on partition patch run 2 (variant `patch2`), and on patch run 1 and ECO run 6 before it | runs/channel_clock.rst, partition patch runs 1 and 2; runs/channel_signoff.rst, ECO run 6 |
+| Whole sign-off run, top | SIGNOFF PASS | **SIGNOFF PASS** (29 groups pass) on the final layout (variant `final`: the fourth patch round with the partition's `patch2` views and layout): hold +7.8 ps at FF, setup +49.3 ps at SS, clock slew 53.0 ps at TT (limit 60), port skew 46.4 ps (limit 50), drc 0 on 414 windows, lvs, ir 1.10%. Before it: patch run 5 (`patch4`) SIGNOFF PASS with the partition's ECO result; patch run 4 (`patch3`) open on clock slew only | runs/top_routed.rst, final layout and patch runs 2 to 5 |
+| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | met at 5 ps and 150 ps at both levels (partition hold +2.7 ps, top +7.8 ps at FF); the ECO figures are not yet applied | runs/channel_clock.rst, partition patch run 2; runs/top_routed.rst, final layout |
 | IR drop | 1% partition, 2% top | partition 0.40% (VSS) and 0.27% (VDD); top 1.10%, sign-off ir group | runs/channel_signoff.rst, ECO run 6; runs/top_routed.rst, patch run 2 |
-| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.77% and 11.71% (pass); top 9.67% and 4.24% (pass; 10.93% in ECO run 6, before the first patch round removed 1,000 surplus hold buffers) | runs/project_checks.rst, run 7 |
-| Clock slew | 80 ps | fail: 64 tree pins over 80 ps at SS, all the partition copies' own (up to 90.6 ps at `clkbuf_leaf_107_clk_regs/A`, on three long upper nets of the partition's register tree; the partition passes its sign-off clocks group at TT, 21.3 ps); every top pin is within 80 ps, and sign-off reads 53.0 ps at TT (limit 60) | runs/project_checks.rst, run 8; runs/channel_clock.rst |
+| Hold buffers, SLVT share | < 10% area, <= 32% cells | partition 9.82% and 11.79%; top 9.67% and 4.24% (pass; 10.93% in ECO run 6, before the first patch round removed 1,000 surplus hold buffers) | runs/project_checks.rst, run 9 |
+| Clock slew | 80 ps | pass: every pin of both trees within 80 ps at SS and FF in both modes. The partition's first patch round split its three long upper clock nets (90.6 ps at SS before, 73.5 after); sign-off reads 53.0 ps at TT at the top (limit 60) | runs/project_checks.rst, run 9; runs/channel_clock.rst |
 | Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); later rounds route only their changed nets, 0 violations (patch run 5: 5 nets, 316,122 um); sign-off drc 0 violations on its 414 windows | runs/top_routed.rst, patch runs 2 to 5 |
-| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers | scan shift pass at both levels (10 and 46 chains); four-state reset pass; Gray pointer proof pass; layout figures pass at both levels (top hold buffers 9.67%); flat timing passes setup (+41.2 ps) and hold (+0.3 ps at FF) and every `phy_rdata` and `phy_wdata` bit, and fails on the +-30 ps port-register band (up to +36.0 ps at SS in func mode, -32.8 ps in shift mode); clock slew fails (partition tree pins at SS) | runs/project_checks.rst, runs 7 and 8 |
-| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 50.2 ps at SS, 38.5 ps at FF (pass; 46.5 and 33.9 in ECO run 6); the register tree balanced on routed parasitics to the partitions' arrival + 25 ps | runs/project_checks.rst, run 6; runs/top_routed.rst, ECO run 6 |
+| Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers, mutant proofs | all pass (`make project-checks`, 32 min). Flat timing: setup +41.3 ps at SS, hold +7.8 ps at SS and +0.3 ps at FF, every `phy_rdata` and `phy_wdata` bit, port registers -9.5 to +29.5 ps from the mean in func mode and -28.3 to +10.8 ps in shift mode (+-30 ps) | runs/project_checks.rst, run 9 |
+| Top clock balance (DR-1) | port registers within 60 ps across the partitions | 39.1 ps at SS, 26.2 ps at FF | runs/project_checks.rst, run 9 |
 
 Figures are from the runs of the commit that added this table; placement
 figures are before the clock tree, so hold and slew are not yet meaningful.
@@ -106,9 +102,10 @@ KLayout.
 | `make coverage` | `signoff run --only coverage` on both levels |
 | `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
-| `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; `make signoff` builds up to the variant `patch3`, which its sign-off run and checks read; the variant `patch4` is built by its own target `build/trn_top/results/asap7/trn_top/patch4/6_final.gds` |
-| `make trn_channel-patch` | the partition's patch round (variant `patch`, `flow/trn_channel/patch.mk`): its three long upper clock nets split and 32 leaf buffers in SLVT, for the clock slew at SS and the port registers' spread; judged in part (runs/channel_clock.rst), not yet the source of the partition's views |
-| `make signoff` | both levels to GDS and through their ECO stage, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers); fails if any fails |
+| `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; then the partition's rounds and views, and the top's variant `final`: the fourth round's database finished again with the partition's last views and layout, which sign-off and the checks read |
+| `make trn_channel-patch` | the partition's patch rounds on its ECO result: variant `patch` (`flow/trn_channel/patch.mk`) splits three long upper clock nets and puts 32 leaf buffers in SLVT, for the clock slew at SS and the port registers' spread; variant `patch2` puts a buffer before 39 read port registers for the `phy_rdata` hold that flat timing reads (runs/channel_clock.rst) |
+| `make check-mutant-proofs` | SymbiYosys proofs that the mutants surviving the partition's draw change nothing that the top can see; `make check-mutant-proofs-selftest` fails the count proof on a bound of 2047 |
+| `make signoff` | both levels to GDS and through their ECO stage and patch rounds, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers, mutant proofs); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
 machines); everything in it is rebuilt by `make`. `make` first gives each
