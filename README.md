@@ -79,7 +79,7 @@ commit message, and repeats the bench, mutant and coverage runs.
 | `scripts/` | the project's own checks of the flow and floorplan |
 | `signoff/` | sign-off configurations and the locked limits |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, integration notes, review table |
 | `runs/` | table of runs, run records, layout pictures |
 
 ## Tools
@@ -104,6 +104,7 @@ KLayout.
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
 | `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; then the partition's rounds and views, and the top's variant `final`: the fourth round's database finished again with the partition's last views and layout, which sign-off and the checks read |
 | `make trn_channel-patch` | the partition's patch rounds on its ECO result: variant `patch` (`flow/trn_channel/patch.mk`) splits three long upper clock nets and puts 32 leaf buffers in SLVT, for the clock slew at SS and the port registers' spread; variant `patch2` puts a buffer before 39 read port registers for the `phy_rdata` hold that flat timing reads (runs/channel_clock.rst) |
+| `make handoff` | the hand-off views of both levels from the final layout into `build/handoff/<level>/`: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, and flat SDC for `func` and `shift` (doc/integration.rst) |
 | `make check-mutant-proofs` | SymbiYosys proofs that the mutants surviving the partition's draw change nothing that the top can see; `make check-mutant-proofs-selftest` fails the count proof on a bound of 2047 |
 | `make signoff` | both levels to GDS and through their ECO stage and patch rounds, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers, mutant proofs); fails if any fails |
 
