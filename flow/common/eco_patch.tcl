@@ -553,6 +553,26 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The detailed router can stop with DRT-1231 (a pin without an access
+# point) on a net that the round did not touch. flow/flow.mk then runs the
+# round again with those pins in PATCH_ACCESS_PINS (a file, one pin a line,
+# as the router names them), and their nets are routed again too.
+if {[info exists ::env(PATCH_ACCESS_PINS)] && [file exists $::env(PATCH_ACCESS_PINS)]} {
+  set access_file [open $::env(PATCH_ACCESS_PINS)]
+  foreach pin_name [split [string trim [read $access_file]] "\n"] {
+    set pin_name [string trim $pin_name]
+    if {$pin_name eq ""} {
+      continue
+    }
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "PATCH_ACCESS_PINS: no connected pin $pin_name"
+    }
+    dict set changed [[$iterm getNet] getName] 1
+    utl::info FLW 986 "[[$iterm getNet] getName] routed again for $pin_name"
+  }
+  close $access_file
+}
 if {$full_reroute} {
   set rerouted 0
   foreach net [$block getNets] {
