@@ -114,17 +114,13 @@ $$(call results_of,$(1),$(2))/6_final.gds: $$(call results_of,$(1),$(3))/6_final
 	cp $$(call results_of,$(1),$(3))/6_final.odb $$(call results_of,$(1),$(2))/5_patch_source.odb
 	cp $$(call results_of,$(1),$(3))/6_final.sdc $$(call results_of,$(1),$(2))/5_patch_source.sdc
 	cp $$(call results_of,$(1),$(3))/6_final.spef $$(call results_of,$(1),$(2))/5_patch_source.spef
-	rm -f $$(call results_of,$(1),$(2))/5_route.odb $$(call results_of,$(1),$(2))/5_patch_access_pins.txt
-	touch $$(call results_of,$(1),$(2))/5_patch_access_pins.txt
-	for attempt in 1 2 3; do \
+	rm -f $$(call results_of,$(1),$(2))/5_route.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/common/eco_patch.tcl \
+	  RUN_LOG_NAME_STEM=5_patch run || { \
+	  grep -q 'DRT-1231' $$(call logs_of,$(1),$(2))/5_patch.log || exit 1; \
+	  cp $$(call logs_of,$(1),$(2))/5_patch.log $$(call logs_of,$(1),$(2))/5_patch_try1.log; \
 	  $$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/common/eco_patch.tcl \
-	    PATCH_ACCESS_PINS=$$(CURDIR)/$$(call results_of,$(1),$(2))/5_patch_access_pins.txt \
-	    RUN_LOG_NAME_STEM=5_patch run && break; \
-	  cp $$(call logs_of,$(1),$(2))/5_patch.log $$(call logs_of,$(1),$(2))/5_patch_try$$$$attempt.log; \
-	  pins=$$$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $$(call logs_of,$(1),$(2))/5_patch.log); \
-	  test -n "$$$$pins" || exit 1; \
-	  echo "$$$$pins" >> $$(call results_of,$(1),$(2))/5_patch_access_pins.txt; \
-	done
+	    PATCH_REROUTE=detailed RUN_LOG_NAME_STEM=5_patch run; }
 	test -s $$(call results_of,$(1),$(2))/5_route.odb
 	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) do-finish do-gds
 	test -s $$@

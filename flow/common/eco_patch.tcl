@@ -21,7 +21,9 @@
 #   hold slack than they need (PATCH_HOLD_REMOVE_MAX, PATCH_HOLD_KEEP), and
 #   listed endpoints that sign-off reads under 0 (PATCH_HOLD_PINS).
 # PATCH_REROUTE=full routes the whole level again (global and detailed)
-# where the patch touches too many nets for the incremental global route.
+# where the patch touches too many nets for the incremental global route;
+# PATCH_REROUTE=detailed routes only the changed nets globally and then the
+# whole level in detail.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_patch_source.odb 5_patch_source.sdc
 set block [ord::get_db_block]
@@ -553,26 +555,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The detailed router can stop with DRT-1231 (a pin without an access
-# point) on a net that the round did not touch. flow/flow.mk then runs the
-# round again with those pins in PATCH_ACCESS_PINS (a file, one pin a line,
-# as the router names them), and their nets are routed again too.
-if {[info exists ::env(PATCH_ACCESS_PINS)] && [file exists $::env(PATCH_ACCESS_PINS)]} {
-  set access_file [open $::env(PATCH_ACCESS_PINS)]
-  foreach pin_name [split [string trim [read $access_file]] "\n"] {
-    set pin_name [string trim $pin_name]
-    if {$pin_name eq ""} {
-      continue
-    }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "PATCH_ACCESS_PINS: no connected pin $pin_name"
-    }
-    dict set changed [[$iterm getNet] getName] 1
-    utl::info FLW 986 "[[$iterm getNet] getName] routed again for $pin_name"
-  }
-  close $access_file
-}
 if {$full_reroute} {
   set rerouted 0
   foreach net [$block getNets] {
@@ -603,6 +585,27 @@ if {$full_reroute} {
   global_connect
   global_route -end_incremental
 }
+# The incremental detailed route can stop with DRT-1231 (a pin without an
+# access point) on a net that the round did not touch, when it must rip
+# that net up next to a new violation. PATCH_REROUTE=detailed, which
+# flow/flow.mk sets for a second try after such a stop, takes every signal
+# wire off once the changed nets have their guides, and routes the whole
+# level again on the kept guides.
+set detailed_reroute [expr {[info exists ::env(PATCH_REROUTE)] && $::env(PATCH_REROUTE) eq "detailed"}]
+if {$detailed_reroute} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  utl::info FLW 986 "Every signal wire taken off ($rerouted nets); detailed route of the whole level on the kept guides"
+}
 # The flow's own detailed-route arguments and antenna rounds
 # (scripts/detail_route.tcl of the flow)
 set route_args ""
@@ -617,7 +620,7 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 append route_args " -verbose 1 -drc_report_iter_step 5"
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_patch_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
-if {$full_reroute && [info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
+if {($full_reroute || $detailed_reroute) && [info exists ::env(PRE_DETAIL_ROUTE_TCL)] && $::env(PRE_DETAIL_ROUTE_TCL) ne ""} {
   source $::env(PRE_DETAIL_ROUTE_TCL)
 }
 detailed_route {*}$route_args
