@@ -120,7 +120,7 @@ $$(call results_of,$(1),$(2))/6_final.gds: $$(call results_of,$(1),$(3))/6_final
 	  grep -q 'DRT-1231' $$(call logs_of,$(1),$(2))/5_patch.log || exit 1; \
 	  cp $$(call logs_of,$(1),$(2))/5_patch.log $$(call logs_of,$(1),$(2))/5_patch_try1.log; \
 	  $$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/common/eco_patch.tcl \
-	    PATCH_REROUTE=detailed RUN_LOG_NAME_STEM=5_patch run; }
+	    PATCH_RETRY=1 RUN_LOG_NAME_STEM=5_patch run; }
 	test -s $$(call results_of,$(1),$(2))/5_route.odb
 	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) do-finish do-gds
 	test -s $$@

@@ -587,11 +587,13 @@ if {$full_reroute} {
 }
 # The incremental detailed route can stop with DRT-1231 (a pin without an
 # access point) on a net that the round did not touch, when it must rip
-# that net up next to a new violation. PATCH_REROUTE=detailed, which
-# flow/flow.mk sets for a second try after such a stop, takes every signal
-# wire off once the changed nets have their guides, and routes the whole
-# level again on the kept guides.
-set detailed_reroute [expr {[info exists ::env(PATCH_REROUTE)] && $::env(PATCH_REROUTE) eq "detailed"}]
+# that net up next to a new violation. PATCH_REROUTE=detailed, which a
+# second try after such a stop takes (PATCH_RETRY=1, set by flow/flow.mk)
+# unless the round routes in full, takes every signal wire off once the
+# changed nets have their guides, and routes the whole level again on the
+# kept guides.
+set detailed_reroute [expr {!$full_reroute && (([info exists ::env(PATCH_REROUTE)] && $::env(PATCH_REROUTE) eq "detailed")
+  || ([info exists ::env(PATCH_RETRY)] && $::env(PATCH_RETRY)))}]
 if {$detailed_reroute} {
   set rerouted 0
   foreach net [$block getNets] {
