@@ -455,7 +455,12 @@ these:
   command's whole runs and the project's checks (runs/channel_clock.rst,
   partition patch run 2; runs/top_routed.rst, final layout;
   runs/project_checks.rst, run 9), but were built stage by stage and not
-  yet by one ``make signoff`` from a clean checkout.
+  yet by one ``make signoff`` from a clean checkout. Their partition went
+  through the clock tree before a later change of the post-CTS hook, so a
+  clean build gives a different layout of both levels from that stage on.
+  The clean run is under way (runs/clean_signoff.rst). The patch rounds'
+  settings name cells and nets of the signed-off chain, and may need new
+  settings for the clean build.
 * The hold margin of flat timing at FF is +0.3 ps, at the top's boundary
   registers of ``u_channel1``, and the port-register window keeps 1.8 ps
   at its lower edge in ``shift`` mode (runs/project_checks.rst, run 9).

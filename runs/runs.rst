@@ -275,3 +275,36 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - 33,186 (layout check)
      - top_routed.rst
+   * - clean make signoff: partition ECO stage, whole sign-off run by hand, SIGNOFF PASS
+     - trn_channel
+     - routed, GDS (variant eco, clean clone)
+     - +42.0 (sign-off)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - 22,050 die, 5,274 cell area
+     - not counted
+     - clean_signoff.rst
+   * - clean make signoff: partition patch round 1, two tries
+     - trn_channel
+     - detailed route stopped (DRT-1231)
+     - n/a
+     - n/a
+     - n/a
+     - 0 (incremental)
+     - 696 to 703 in passes 1 to 3
+     - n/a
+     - n/a
+     - clean_signoff.rst
+   * - clean make signoff: top to GDS (variant base)
+     - trn_top
+     - routed, GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 202,500 die
+     - n/a
+     - clean_signoff.rst

@@ -21,8 +21,13 @@ reference model and a testbench that passes all its runs and the mutant
 bars, the constraints by mode, both levels routed to GDS through their ECO
 stages and patch rounds (`make trn_top-patch`), and the hand-off views
 (`make handoff`, doc/integration.rst). Two things are still open. The
-whole `make signoff` has not run from a clean checkout, and the ECO to the
-raised hold and transition limits has not started. `runs/` records each run.
+whole `make signoff` has not yet run to its end from a clean checkout, and
+the ECO to the raised hold and transition limits has not started. The
+signed-off layout was built stage by stage while the scripts were written.
+Its partition went through the clock tree before a later change of the
+post-CTS hook, so `make` from a clean checkout builds a different layout of
+both levels, and that layout is not yet signed off. The clean run is under
+way (runs/clean_signoff.rst). `runs/` records each run.
 
 ## Targets and results
 
@@ -50,6 +55,7 @@ table of runs and a record of each.
 | Clock slew | 80 ps | pass: every pin of both trees within 80 ps at SS and FF in both modes. The partition's first patch round split its three long upper clock nets (90.6 ps at SS before, 73.5 after); sign-off reads 53.0 ps at TT at the top (limit 60) | runs/project_checks.rst, run 9; runs/channel_clock.rst |
 | Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); later rounds route only their changed nets, 0 violations (patch run 5: 5 nets, 316,122 um); sign-off drc 0 violations on its 414 windows | runs/top_routed.rst, patch runs 2 to 5 |
 | Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers, mutant proofs | all pass (`make project-checks`, 32 min). Flat timing: setup +41.3 ps at SS, hold +7.8 ps at SS and +0.3 ps at FF, every `phy_rdata` and `phy_wdata` bit, port registers -9.5 to +29.5 ps from the mean in func mode and -28.3 to +10.8 ps in shift mode (+-30 ps) | runs/project_checks.rst, run 9 |
+| `make signoff` from a clean checkout | one run passes at both levels | under way. The rebuilt partition passes a whole sign-off run at its ECO stage (SIGNOFF PASS, 27 groups: setup +42.0 ps, hold +3.8 ps). Its first patch round stopped twice on DRT-1231 and now routes the whole partition again in detail after such a stop. The top is routed to GDS (0 violations). The rest of the chain has not run | runs/clean_signoff.rst |
 | Top clock balance (DR-1) | port registers within 60 ps across the partitions | 39.1 ps at SS, 26.2 ps at FF | runs/project_checks.rst, run 9 |
 
 Figures are from the runs of the commit that added this table; placement
@@ -102,7 +108,7 @@ KLayout.
 | `make coverage` | `signoff run --only coverage` on both levels |
 | `make trn_channel-eco`, `make trn_top-eco` | a level to GDS (variant `base`), then the ECO stage `flow/common/eco.tcl` on the routed database, whose result (variant `eco`) is what sign-off judges |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
-| `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again; then the partition's rounds and views, and the top's variant `final`: the fourth round's database finished again with the partition's last views and layout, which sign-off and the checks read |
+| `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again (after a stop on DRT-1231, a second try routes the whole level in detail on the kept guides); then the partition's rounds and views, and the top's variant `final`: the fourth round's database finished again with the partition's last views and layout, which sign-off and the checks read |
 | `make trn_channel-patch` | the partition's patch rounds on its ECO result: variant `patch` (`flow/trn_channel/patch.mk`) splits three long upper clock nets and puts 32 leaf buffers in SLVT, for the clock slew at SS and the port registers' spread; variant `patch2` puts a buffer before 39 read port registers for the `phy_rdata` hold that flat timing reads (runs/channel_clock.rst) |
 | `make handoff` | the hand-off views of both levels from the final layout into `build/handoff/<level>/`: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, and flat SDC for `func` and `shift` (doc/integration.rst) |
 | `make check-mutant-proofs` | SymbiYosys proofs that the mutants surviving the partition's draw change nothing that the top can see; `make check-mutant-proofs-selftest` fails the count proof on a bound of 2047 |
