@@ -74,8 +74,17 @@ Times are wall clock on 26 December, with 8 threads unless noted.
        could use all cores
    * - partition patch round 1, second try with the whole partition routed
        in detail (``PATCH_REROUTE=detailed``), 14 threads
-     - from 13:09
-     - see below
+     - 13:09 to 14:20
+     - 17 nets changed, then 38,541 signal nets routed again in detail on
+       the kept guides: 10,460 violations after the first pass, 11 from the
+       fifth to the seventh, 0 after the eighth; 283,596 um. Fill, final
+       report and GDS followed. The try ran at the commit before the one
+       that adds ``PATCH_RETRY``, which differs only in how the second try
+       is chosen
+   * - partition patch round 2 (variant ``patch2``), 14 threads
+     - from 14:20
+     - stopped by hand at 14:35, unfinished, in its first pass of detailed
+       route (78 nets changed)
 
 Both tries left between 696 and 703 violations, almost all M1 and M2
 spacing, through their first three passes. The same round of the

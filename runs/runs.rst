@@ -297,6 +297,17 @@ without fill or taps, SRAMs aside.
      - n/a
      - n/a
      - clean_signoff.rst
+   * - clean make signoff: partition patch round 1, second try (whole partition in detail)
+     - trn_channel
+     - routed, GDS (variant patch, clean clone)
+     - not read
+     - not read
+     - not read
+     - 0 (incremental)
+     - 0 (router)
+     - 22,050 die
+     - n/a
+     - clean_signoff.rst
    * - clean make signoff: top to GDS (variant base)
      - trn_top
      - routed, GDS
