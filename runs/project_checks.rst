@@ -370,3 +370,49 @@ The hold margin at FF in func mode stays thin: +0.3 ps from
 ``u_channel1/map_rdata[46]`` to the top's ``g_boundary[1].map_rdata[46]``,
 with six more ``g_boundary[1]`` registers under 1 ps. So does the port band
 (1.8 ps at its lower edge in shift mode).
+
+Run 10: mutant proofs in every lane
+===================================
+
+The count proof covered lanes 3 and 19, the lanes of the partition's draw.
+The top's draw left a survivor in lane 39 of ``u_channel2``
+(``g_group[4].g_lane[7]``, ``rtl/trn_sparse_adder.sv`` line 51,
+``g_block[2].low_generate`` inverted), which the README had only argued.
+
+- ``tests/formal/error_count_check.sv`` now asserts the popcount range,
+  the counter bound and the low carry out for all 72 lanes.
+- Each survivor in the adder's block 2 (lines 47 and 51) is written into
+  every lane's adder by a sed script in ``tests/formal``, and the count
+  proof runs on that copy of the RTL (``ADDER_MUTANTS`` in
+  ``scripts/formal.mk``). The changed nets reach only the carry out, so a
+  pass means every counter keeps the values of the unchanged design.
+- The line 61 survivor holds the carry out at 0, which the proof on the
+  unchanged RTL shows it always is.
+
+With Z3 the 72-lane induction had not ended after 15 minutes (sby
+time-out). Yices ends it in 40 s, so ``compare_lane.sby`` now uses Yices
+for both of its tasks. The gate proof stays on lanes 3 and 19: over all 72
+lanes at depth 10 its induction ran into the same 15-minute time-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task (``make -f scripts/formal.mk``, 26 Dec)
+     - Result
+   * - ``compare_lane`` count, 72 lanes
+     - PASS
+   * - ``compare_lane`` gate, lanes 3 and 19
+     - PASS
+   * - ``point_attributes`` channel
+     - PASS
+   * - adder, line 47 in every lane
+     - PASS
+   * - adder, line 51 in every lane
+     - PASS
+   * - self-test: bound of 2047, and line 51's change in block 0
+     - neither passes (induction fails at
+       ``g_lane[71].count_at_most_2048`` and
+       ``g_lane[55].count_of_counted_beats``), so the self-test passes
+
+``point_attributes`` top was not run again, since none of its files
+changed.

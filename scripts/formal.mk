@@ -46,13 +46,14 @@ check-gray-selftest:
 	@echo "PASS: check-gray-selftest, both mutants fail the proof"
 
 # EQUIVALENT MUTANTS
-# Proofs that the mutants which survive the partition's draw change nothing
-# that the top can see: the error counter stays at 2048 or less, so the
-# adder's carry out stays low (count); compare registers clocked in every
-# cycle give the same counter and pass bits (gate); and the point
-# attributes are read only while the input registers still hold the
-# check's values, given the rules that the top's boundary registers keep
-# (channel, top). Every task must end in a PASS from sby.
+# Proofs that the mutants which survive the draws change nothing that the
+# top can see: in every lane the error counter stays at 2048 or less, so
+# the adder's carry out stays low (count); compare registers clocked in
+# every cycle give the same counter and pass bits (gate, lanes 3 and 19,
+# whose inputs are free, as every lane's are); and
+# the point attributes are read only while the input registers still hold
+# the check's values, given the rules that the top's boundary registers
+# keep (channel, top). Every task must end in a PASS from sby.
 MUTANT_PROOFS = compare_lane:count compare_lane:gate point_attributes:channel point_attributes:top
 MUTANT_PROOF_TIMEOUT ?= 2400
 
@@ -60,19 +61,40 @@ MUTANT_PROOF_TIMEOUT ?= 2400
 mutant_proof = timeout $(MUTANT_PROOF_TIMEOUT) $(SBY) -f -d $(FORMAL_DIR)/$(1) tests/formal/$(2).sby $(3) \
   > $(FORMAL_DIR)/$(1).log 2>&1
 
+# ADDER MUTANTS
+# Two survivors change nets of the adder's block 2 that reach only its
+# carry out (rtl/trn_sparse_adder.sv lines 47 and 51). Each is written into
+# every lane's adder by tests/formal/adder_NAME.sed, and the count proof
+# runs on that copy of the RTL. Its pass shows that the carry out stays
+# low, and the sum bits do not read the changed nets, so every counter
+# keeps the values of the unchanged design.
+ADDER_MUTANTS = line47 line51
+
+# adder_mutant_proof NAME: the sed script must change exactly one line
+adder_mutant_proof = rm -rf $(FORMAL_DIR)/adder_$(1) && mkdir -p $(FORMAL_DIR)/adder_$(1)/rtl && \
+  cp rtl/*.sv $(FORMAL_DIR)/adder_$(1)/rtl/ && \
+  sed -f tests/formal/adder_$(1).sed rtl/trn_sparse_adder.sv > $(FORMAL_DIR)/adder_$(1)/rtl/trn_sparse_adder.sv && \
+  test "$$(diff rtl/trn_sparse_adder.sv $(FORMAL_DIR)/adder_$(1)/rtl/trn_sparse_adder.sv | grep -c '^>')" = 1 && \
+  ln -s $(CURDIR)/tests $(FORMAL_DIR)/adder_$(1)/tests && \
+  cd $(FORMAL_DIR)/adder_$(1) && timeout $(MUTANT_PROOF_TIMEOUT) $(SBY) -f -d count tests/formal/compare_lane.sby count \
+  > $(CURDIR)/$(FORMAL_DIR)/adder_$(1).log 2>&1
+
 .PHONY: check-mutant-proofs check-mutant-proofs-selftest
 
 check-mutant-proofs:
 	@mkdir -p $(FORMAL_DIR)
+	@rm -f $(foreach mutant,$(ADDER_MUTANTS),$(FORMAL_DIR)/adder_$(mutant).log)
 	@pids=; \
 	for proof in $(MUTANT_PROOFS); do \
 	  file=$${proof%%:*}; task=$${proof##*:}; \
 	  ( $(call mutant_proof,$${file}_$$task,$$file,$$task) ) & pids="$$pids $$!"; \
 	done; \
+	for mutant in $(ADDER_MUTANTS); do \
+	  ( $(call adder_mutant_proof,$$mutant) ) & pids="$$pids $$!"; \
+	done; \
 	for pid in $$pids; do wait $$pid; done; \
 	status=0; \
-	for proof in $(MUTANT_PROOFS); do \
-	  name=$${proof%%:*}_$${proof##*:}; \
+	for name in $(subst :,_,$(MUTANT_PROOFS)) $(addprefix adder_,$(ADDER_MUTANTS)); do \
 	  if grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/$$name.log; then \
 	    echo "PASS: check-mutant-proofs, $$name"; \
 	  else \
@@ -83,7 +105,8 @@ check-mutant-proofs:
 
 # SELF-TEST
 # The count proof with a bound of 2047, which a point's 256 beats of 8
-# errors can exceed, must not pass.
+# errors can exceed, must not pass, and neither may the adder proof of a
+# mutant that changes block 1's carry in (tests/formal/adder_block0.sed).
 check-mutant-proofs-selftest:
 	rm -rf $(FORMAL_DIR)/mutant_bound
 	mkdir -p $(FORMAL_DIR)/mutant_bound/tests/formal
@@ -95,4 +118,8 @@ check-mutant-proofs-selftest:
 	cd $(FORMAL_DIR)/mutant_bound && ! timeout $(MUTANT_PROOF_TIMEOUT) $(SBY) -f -d count tests/formal/compare_lane.sby count > count.log 2>&1
 	! grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/mutant_bound/count.log
 	grep -E 'DONE \((FAIL|UNKNOWN)' $(FORMAL_DIR)/mutant_bound/count.log
-	@echo "PASS: check-mutant-proofs-selftest, the count proof with a bound of 2047 does not pass"
+	rm -f $(FORMAL_DIR)/adder_block0.log
+	! ( $(call adder_mutant_proof,block0) )
+	! grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/adder_block0.log
+	grep -E 'DONE \((FAIL|UNKNOWN)' $(FORMAL_DIR)/adder_block0.log
+	@echo "PASS: check-mutant-proofs-selftest, the count proof with a bound of 2047 and the adder proof of a visible mutant do not pass"

@@ -1,8 +1,6 @@
-// Bound of the error counters of lanes 3 and 19, attached to trn_channel for the formal run.
+// Bound of the error counters of all 72 lanes, attached to trn_channel for the formal run.
 module error_count_check #(
-  parameter int LANES   = 72,
-  parameter int CHECKED = 2,
-  parameter int CHECKED_LANES [CHECKED] = '{3, 19}
+  parameter int LANES = 72
 ) (
   input logic                    clk,
   input logic                    rst,
@@ -19,8 +17,8 @@ module error_count_check #(
   input logic                    ones_valid,
   input logic                    ones_first,
   input logic [LANES-1:0][11:0]  counts,
-  input logic [CHECKED-1:0][3:0] lane_ones,
-  input logic [CHECKED-1:0]      lane_carry
+  input logic [LANES-1:0][3:0]   lane_ones,
+  input logic [LANES-1:0]        lane_carry
 );
 
   // The registers power up in any state, so every property starts at the
@@ -100,15 +98,13 @@ module error_count_check #(
   end
 
   // ERROR COUNTS
-  for (genvar index = 0; index < CHECKED; index++) begin : g_lane
-    localparam int LANE = CHECKED_LANES[index];
-
+  for (genvar LANE = 0; LANE < LANES; LANE++) begin : g_lane
     always_comb begin
       if (reset_seen) begin
-        popcount_range: assert (lane_ones[index] <= 4'd8);
+        popcount_range: assert (lane_ones[LANE] <= 4'd8);
         count_of_counted_beats: assert (counts[LANE] <= {counted, 3'b000});
         count_at_most_2048: assert (counts[LANE] <= 12'd2048);
-        no_carry_out: assert (!lane_carry[index]);
+        no_carry_out: assert (!lane_carry[LANE]);
       end
     end
   end
@@ -131,6 +127,56 @@ bind trn_channel error_count_check u_error_count_check (
   .ones_valid        (ones_valid),
   .ones_first        (ones_first),
   .counts            (counts),
-  .lane_ones         ({g_group[2].g_lane[3].u_lane.ones, g_group[0].g_lane[3].u_lane.ones}),
-  .lane_carry        ({g_group[2].g_lane[3].u_lane.sum_carry, g_group[0].g_lane[3].u_lane.sum_carry})
+  .lane_ones  ({
+    g_group[8].g_lane[7].u_lane.ones, g_group[8].g_lane[6].u_lane.ones, g_group[8].g_lane[5].u_lane.ones,
+    g_group[8].g_lane[4].u_lane.ones, g_group[8].g_lane[3].u_lane.ones, g_group[8].g_lane[2].u_lane.ones,
+    g_group[8].g_lane[1].u_lane.ones, g_group[8].g_lane[0].u_lane.ones, g_group[7].g_lane[7].u_lane.ones,
+    g_group[7].g_lane[6].u_lane.ones, g_group[7].g_lane[5].u_lane.ones, g_group[7].g_lane[4].u_lane.ones,
+    g_group[7].g_lane[3].u_lane.ones, g_group[7].g_lane[2].u_lane.ones, g_group[7].g_lane[1].u_lane.ones,
+    g_group[7].g_lane[0].u_lane.ones, g_group[6].g_lane[7].u_lane.ones, g_group[6].g_lane[6].u_lane.ones,
+    g_group[6].g_lane[5].u_lane.ones, g_group[6].g_lane[4].u_lane.ones, g_group[6].g_lane[3].u_lane.ones,
+    g_group[6].g_lane[2].u_lane.ones, g_group[6].g_lane[1].u_lane.ones, g_group[6].g_lane[0].u_lane.ones,
+    g_group[5].g_lane[7].u_lane.ones, g_group[5].g_lane[6].u_lane.ones, g_group[5].g_lane[5].u_lane.ones,
+    g_group[5].g_lane[4].u_lane.ones, g_group[5].g_lane[3].u_lane.ones, g_group[5].g_lane[2].u_lane.ones,
+    g_group[5].g_lane[1].u_lane.ones, g_group[5].g_lane[0].u_lane.ones, g_group[4].g_lane[7].u_lane.ones,
+    g_group[4].g_lane[6].u_lane.ones, g_group[4].g_lane[5].u_lane.ones, g_group[4].g_lane[4].u_lane.ones,
+    g_group[4].g_lane[3].u_lane.ones, g_group[4].g_lane[2].u_lane.ones, g_group[4].g_lane[1].u_lane.ones,
+    g_group[4].g_lane[0].u_lane.ones, g_group[3].g_lane[7].u_lane.ones, g_group[3].g_lane[6].u_lane.ones,
+    g_group[3].g_lane[5].u_lane.ones, g_group[3].g_lane[4].u_lane.ones, g_group[3].g_lane[3].u_lane.ones,
+    g_group[3].g_lane[2].u_lane.ones, g_group[3].g_lane[1].u_lane.ones, g_group[3].g_lane[0].u_lane.ones,
+    g_group[2].g_lane[7].u_lane.ones, g_group[2].g_lane[6].u_lane.ones, g_group[2].g_lane[5].u_lane.ones,
+    g_group[2].g_lane[4].u_lane.ones, g_group[2].g_lane[3].u_lane.ones, g_group[2].g_lane[2].u_lane.ones,
+    g_group[2].g_lane[1].u_lane.ones, g_group[2].g_lane[0].u_lane.ones, g_group[1].g_lane[7].u_lane.ones,
+    g_group[1].g_lane[6].u_lane.ones, g_group[1].g_lane[5].u_lane.ones, g_group[1].g_lane[4].u_lane.ones,
+    g_group[1].g_lane[3].u_lane.ones, g_group[1].g_lane[2].u_lane.ones, g_group[1].g_lane[1].u_lane.ones,
+    g_group[1].g_lane[0].u_lane.ones, g_group[0].g_lane[7].u_lane.ones, g_group[0].g_lane[6].u_lane.ones,
+    g_group[0].g_lane[5].u_lane.ones, g_group[0].g_lane[4].u_lane.ones, g_group[0].g_lane[3].u_lane.ones,
+    g_group[0].g_lane[2].u_lane.ones, g_group[0].g_lane[1].u_lane.ones, g_group[0].g_lane[0].u_lane.ones
+  }),
+  .lane_carry ({
+    g_group[8].g_lane[7].u_lane.sum_carry, g_group[8].g_lane[6].u_lane.sum_carry, g_group[8].g_lane[5].u_lane.sum_carry,
+    g_group[8].g_lane[4].u_lane.sum_carry, g_group[8].g_lane[3].u_lane.sum_carry, g_group[8].g_lane[2].u_lane.sum_carry,
+    g_group[8].g_lane[1].u_lane.sum_carry, g_group[8].g_lane[0].u_lane.sum_carry, g_group[7].g_lane[7].u_lane.sum_carry,
+    g_group[7].g_lane[6].u_lane.sum_carry, g_group[7].g_lane[5].u_lane.sum_carry, g_group[7].g_lane[4].u_lane.sum_carry,
+    g_group[7].g_lane[3].u_lane.sum_carry, g_group[7].g_lane[2].u_lane.sum_carry, g_group[7].g_lane[1].u_lane.sum_carry,
+    g_group[7].g_lane[0].u_lane.sum_carry, g_group[6].g_lane[7].u_lane.sum_carry, g_group[6].g_lane[6].u_lane.sum_carry,
+    g_group[6].g_lane[5].u_lane.sum_carry, g_group[6].g_lane[4].u_lane.sum_carry, g_group[6].g_lane[3].u_lane.sum_carry,
+    g_group[6].g_lane[2].u_lane.sum_carry, g_group[6].g_lane[1].u_lane.sum_carry, g_group[6].g_lane[0].u_lane.sum_carry,
+    g_group[5].g_lane[7].u_lane.sum_carry, g_group[5].g_lane[6].u_lane.sum_carry, g_group[5].g_lane[5].u_lane.sum_carry,
+    g_group[5].g_lane[4].u_lane.sum_carry, g_group[5].g_lane[3].u_lane.sum_carry, g_group[5].g_lane[2].u_lane.sum_carry,
+    g_group[5].g_lane[1].u_lane.sum_carry, g_group[5].g_lane[0].u_lane.sum_carry, g_group[4].g_lane[7].u_lane.sum_carry,
+    g_group[4].g_lane[6].u_lane.sum_carry, g_group[4].g_lane[5].u_lane.sum_carry, g_group[4].g_lane[4].u_lane.sum_carry,
+    g_group[4].g_lane[3].u_lane.sum_carry, g_group[4].g_lane[2].u_lane.sum_carry, g_group[4].g_lane[1].u_lane.sum_carry,
+    g_group[4].g_lane[0].u_lane.sum_carry, g_group[3].g_lane[7].u_lane.sum_carry, g_group[3].g_lane[6].u_lane.sum_carry,
+    g_group[3].g_lane[5].u_lane.sum_carry, g_group[3].g_lane[4].u_lane.sum_carry, g_group[3].g_lane[3].u_lane.sum_carry,
+    g_group[3].g_lane[2].u_lane.sum_carry, g_group[3].g_lane[1].u_lane.sum_carry, g_group[3].g_lane[0].u_lane.sum_carry,
+    g_group[2].g_lane[7].u_lane.sum_carry, g_group[2].g_lane[6].u_lane.sum_carry, g_group[2].g_lane[5].u_lane.sum_carry,
+    g_group[2].g_lane[4].u_lane.sum_carry, g_group[2].g_lane[3].u_lane.sum_carry, g_group[2].g_lane[2].u_lane.sum_carry,
+    g_group[2].g_lane[1].u_lane.sum_carry, g_group[2].g_lane[0].u_lane.sum_carry, g_group[1].g_lane[7].u_lane.sum_carry,
+    g_group[1].g_lane[6].u_lane.sum_carry, g_group[1].g_lane[5].u_lane.sum_carry, g_group[1].g_lane[4].u_lane.sum_carry,
+    g_group[1].g_lane[3].u_lane.sum_carry, g_group[1].g_lane[2].u_lane.sum_carry, g_group[1].g_lane[1].u_lane.sum_carry,
+    g_group[1].g_lane[0].u_lane.sum_carry, g_group[0].g_lane[7].u_lane.sum_carry, g_group[0].g_lane[6].u_lane.sum_carry,
+    g_group[0].g_lane[5].u_lane.sum_carry, g_group[0].g_lane[4].u_lane.sum_carry, g_group[0].g_lane[3].u_lane.sum_carry,
+    g_group[0].g_lane[2].u_lane.sum_carry, g_group[0].g_lane[1].u_lane.sum_carry, g_group[0].g_lane[0].u_lane.sum_carry
+  })
 );

@@ -45,7 +45,7 @@ table of runs and a record of each.
 | Core clock at SS, routed partition | 1.0 GHz | met on its second patch round: setup +43.5 ps (a scan output's budget), hold +2.7 ps (sign-off slack group, all modes and corners); 0 router violations, 0 DRC | runs/channel_clock.rst, partition patch run 2 |
 | Point cost (`FIGURE point_cycles`) | 272 cycles | 272 | bench `test=workload` |
 | Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass at both levels, 23.9 s of simulation (top) | runs/top_routed.rst, function groups after patch run 5 |
-| Mutants | 26 of 30, 14 of 20 | top 29 and 20, channel 28 and 17 (bars met). The survivors change nothing that the top can see, which SymbiYosys proves (`make check-mutant-proofs`): in the partition, two counter adder bits (`rtl/trn_sparse_adder.sv` lines 47 and 61; a point counts at most 2,048, so the carry out stays low, proved in the two drawn lanes), the compare enable held at 1 (`rtl/trn_channel.sv` line 242; the extra loads are never read) and `pt_check_reg` inverted or held at 1 (line 248; the top changes the point inputs only with a check, proved on the top's boundary registers). In the top, one adder bit (`rtl/trn_sparse_adder.sv` line 51) that only a count of 3,072 could reach, argued and not proved | runs/top_routed.rst, function groups after patch run 5; runs/project_checks.rst, run 9 |
+| Mutants | 26 of 30, 14 of 20 | top 29 and 20, channel 28 and 17 (bars met). The survivors change nothing that the top can see, which SymbiYosys proves (`make check-mutant-proofs`): three counter adder bits (`rtl/trn_sparse_adder.sv` line 61 in the partition, carry out stuck at 0, and lines 47 and 51, one in each level, written into every lane's adder; a point counts at most 2,048, so the carry out stays low in all 72 lanes), the compare enable held at 1 (`rtl/trn_channel.sv` line 242; the extra loads are never read, proved in lanes 3 and 19) and `pt_check_reg` inverted or held at 1 (line 248; the top changes the point inputs only with a check, proved on the top's boundary registers) | runs/top_routed.rst, function groups after patch run 5; runs/project_checks.rst, runs 9 and 10 |
 | Coverage | 90% lines and branches | top lines 99.5%, branches 98.8%; channel 99.1% and 98.3% | runs/top_routed.rst, function groups after patch run 5 |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk (4,021 and 673 flops) | flow scan_chains.rpt |
 | Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS** (27 groups pass) on partition patch run 2 (variant `patch2`), and on patch run 1 and ECO run 6 before it | runs/channel_clock.rst, partition patch runs 1 and 2; runs/channel_signoff.rst, ECO run 6 |
@@ -94,8 +94,8 @@ commit message, and repeats the bench, mutant and coverage runs.
 The project needs the machine's installed tools and nothing else:
 `signoff` (the project's sign-off command; only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD and
-OpenSTA, Yosys with `read_slang`, SymbiYosys, Verilator, Icarus Verilog and
-KLayout.
+OpenSTA, Yosys with `read_slang`, SymbiYosys with the Yices and Z3 solvers,
+Verilator, Icarus Verilog and KLayout.
 
 ## Commands
 
@@ -112,7 +112,7 @@ KLayout.
 | `make trn_top-patch` | the patch rounds `flow/common/eco_patch.tcl` on the top's routed ECO result, each in its own variant (`patch` to `patch4`) with its settings in `flow/trn_top/<variant>.mk`: surplus hold buffers removed, transition, clock-slew and hold repairs, listed hold endpoints, then the whole top or only the changed nets routed again (after a stop on DRT-1231, a second try routes the whole level in detail on the kept guides); then the partition's rounds and views, and the top's variant `final`: the fourth round's database finished again with the partition's last views and layout, which sign-off and the checks read |
 | `make trn_channel-patch` | the partition's patch rounds on its ECO result: variant `patch` (`flow/trn_channel/patch.mk`) splits three long upper clock nets and puts 32 leaf buffers in SLVT, for the clock slew at SS and the port registers' spread; variant `patch2` puts a buffer before 39 read port registers for the `phy_rdata` hold that flat timing reads (runs/channel_clock.rst) |
 | `make handoff` | the hand-off views of both levels from the final layout into `build/handoff/<level>/`: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, and flat SDC for `func` and `shift` (doc/integration.rst) |
-| `make check-mutant-proofs` | SymbiYosys proofs that the mutants surviving the partition's draw change nothing that the top can see; `make check-mutant-proofs-selftest` fails the count proof on a bound of 2047 |
+| `make check-mutant-proofs` | SymbiYosys proofs that the mutants surviving the draws of both levels change nothing that the top can see; `make check-mutant-proofs-selftest` passes only when the count proof on a bound of 2047 and the adder proof of a mutant that changes block 1's carry in both fail to pass |
 | `make signoff` | both levels to GDS and through their ECO stage and patch rounds, `signoff run` on each, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers, mutant proofs); fails if any fails |
 
 `build/` is a scratch folder (a link to a cache folder on the development
