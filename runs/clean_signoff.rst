@@ -30,7 +30,15 @@ result, not the signed-off layout, is what ``make`` rebuilds.
 Progress
 ========
 
-Times are wall clock on 26 December, with 8 threads unless noted.
+Times are wall clock on 26 December, with 8 threads unless noted. From
+15:01 the clone's chain went on through two of the targets that ``make
+signoff`` builds, side by side: the partition's last round and views
+(``make -f flow/flow.mk trn_channel-patch-views FLOW_CORES=6``) and the
+top's ECO stage and first two rounds (``make -f flow/flow.mk
+build/trn_top/results/asap7/trn_top/patch2/6_final.gds FLOW_CORES=8``).
+Once the top's ECO stage had written its GDS, at 17:12, the second
+command was stopped and started again at 14 threads, since the
+partition's stages had ended.
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +93,46 @@ Times are wall clock on 26 December, with 8 threads unless noted.
      - from 14:20
      - stopped by hand at 14:35, unfinished, in its first pass of detailed
        route (78 nets changed)
+   * - partition patch round 2, again from its start, 6 threads
+     - 15:02 to 16:21
+     - 39 hold buffers in front of the listed ``read_port`` registers;
+       the changed nets routed around the kept wires, 0 violations after
+       detailed route (1 h 3 min), 283,660 um; fill, final report, GDS and
+       the views of three corners, each in a session of its own
+   * - whole sign-off of the partition's last round (``signoff run
+       signoff/trn_channel.toml -j 6``, variant ``patch2`` by default),
+       beside the top's routing
+     - 16:26 to 16:48
+     - **SIGNOFF PASS, 27 groups**: setup +45.9 ps, hold +5.9 ps, power
+       67.4 mW, 5,278.1 um2 of cells, 283,660 um of wire (lock not
+       applicable, as above)
+   * - top ECO stage (variant ``eco``), 8 threads
+     - 15:01 to 17:12
+     - 1 structural edit (an SRAM clock feed), 4 stages ahead of the
+       register tree, 12 clock nets over 55 ps at SS mended, 6 partition
+       outputs buffered; 230 buffers for slew, 357 hold buffers; global
+       route 27 min, 361,896 um, no overflow; detailed route 1 h 11 min,
+       20.8 GB, 0 violations, 313,946 um
+   * - top patch round 1 (variant ``patch``), 14 threads
+     - 17:12 to 18:25
+     - 316 of 5,174 hold buffers removed (the round allows up to 1,000
+       while each path keeps 20 ps), 15 buffers in 12 nets for slew, 2
+       data repeater chains, 10 clock repeaters, 1 listed scan-input
+       buffer; all 37,328 signal nets routed again: 8,648, 1,381, 883, 31,
+       5, 5, 0 violations, 46 min 53 s, 24.2 GB at the peak, 314,790 um
+   * - top patch round 2 (variant ``patch2``), 14 threads
+     - from 18:25
+     - 12 buffers in 11 nets for slew, 1 clock repeater (7 far sinks of
+       ``clknet_3_4_0_g_boundary[0].input_clk``, 89.3 ps at SS), 80 hold
+       buffers for 73 endpoints under the 10 ps margin (worst +0.5 ps in
+       the round's session before, +10.0 ps after), 12 listed scan-input
+       buffers; 199 nets routed again around the kept wires: 798 and 346
+       violations after the first two passes, then the router stopped at
+       19:01 in its third pass on ``[ERROR DRT-1231] Pin
+       u_mgmt.u_request_fifo.g_entry\[14\].word\[23\]$_DFF_P_/SI does not
+       have access point``, again a scan input. The recipe's second try
+       began at once, with all 37,234 signal nets taken off and routed in
+       detail on the kept guides
 
 Both tries left between 696 and 703 violations, almost all M1 and M2
 spacing, through their first three passes. The same round of the
@@ -100,10 +148,9 @@ again in detail on the kept guides.
 What is open
 ============
 
-* The rest of the chain: the partition's second round and views, the
-  top's ECO stage and four patch rounds, its variant ``final``, the two
-  whole sign-off runs and the project checks. The command goes on from
-  the first stage not yet built.
+* The rest of the chain: the top's third and fourth patch rounds, its
+  variant ``final``, the two whole sign-off runs and the project checks.
+  The command goes on from the first stage not yet built.
 * The patch rounds' settings name cells and nets that the signed-off
   chain's layout has (the top's third and fourth rounds name repeaters
   that its earlier rounds added). In the clean build these may be
