@@ -458,9 +458,11 @@ these:
   yet by one ``make signoff`` from a clean checkout. Their partition went
   through the clock tree before a later change of the post-CTS hook, so a
   clean build gives a different layout of both levels from that stage on.
-  The clean run is under way (runs/clean_signoff.rst). The patch rounds'
-  settings name cells and nets of the signed-off chain, and may need new
-  settings for the clean build.
+  The clean run is under way (runs/clean_signoff.rst). Its partition
+  passes a whole sign-off run. On its top's second patch round, flat
+  timing fails on hold and on the port band, since the rounds' settings
+  name cells of the signed-off chain. The clean build needs settings of
+  its own from there on.
 * The hold margin of flat timing at FF is +0.3 ps, at the top's boundary
   registers of ``u_channel1``, and the port-register window keeps 1.8 ps
   at its lower edge in ``shift`` mode (runs/project_checks.rst, run 9).

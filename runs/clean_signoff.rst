@@ -121,7 +121,7 @@ partition's stages had ended.
        buffer; all 37,328 signal nets routed again: 8,648, 1,381, 883, 31,
        5, 5, 0 violations, 46 min 53 s, 24.2 GB at the peak, 314,790 um
    * - top patch round 2 (variant ``patch2``), 14 threads
-     - from 18:25
+     - 18:25 to 20:08
      - 12 buffers in 11 nets for slew, 1 clock repeater (7 far sinks of
        ``clknet_3_4_0_g_boundary[0].input_clk``, 89.3 ps at SS), 80 hold
        buffers for 73 endpoints under the 10 ps margin (worst +0.5 ps in
@@ -132,7 +132,9 @@ partition's stages had ended.
        u_mgmt.u_request_fifo.g_entry\[14\].word\[23\]$_DFF_P_/SI does not
        have access point``, again a scan input. The recipe's second try
        began at once, with all 37,234 signal nets taken off and routed in
-       detail on the kept guides
+       detail on the kept guides: 8,748, 1,300, 805, 4, 0 violations,
+       41 min 41 s, 23.8 GB at the peak, 315,160 um (19:01 to 19:47); then
+       fill, final report and GDS
 
 Both tries left between 696 and 703 violations, almost all M1 and M2
 spacing, through their first three passes. The same round of the
@@ -145,6 +147,79 @@ makes a second try on its own after DRT-1231, with every signal wire taken
 off after the incremental global route and the whole partition routed
 again in detail on the kept guides.
 
+Checks on the top's second round
+================================
+
+These ran on the rebuilt top's ``patch2`` with the rebuilt partition's
+``patch2``, once the round's final report was written (20:08).
+
+- ``signoff run signoff/trn_top.toml -D variant=patch2 --only
+  slack,electrical,clocks -j 6``: slack passes (36 of 36) and electrical
+  passes (13 of 13). Setup is +17.6 ps at SS, where the signed-off top
+  read +63.2 ps, and hold is +3.6 ps at FF, +11.2 ps at TT and +22.1 ps
+  at SS. The clocks group had not ended when this record was written.
+- ``make check-flat-timing CHECKS_TOP_FINAL=patch2`` fails in three of
+  its four runs:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run
+       - Failures
+     * - func, SS
+       - hold -15.6 ps, ``scan_in[41]`` to the scan input of
+         ``u_mgmt.u_response_fifo.g_entry[15].word[27]``. ``phy_rdata``
+         hold fails on 48 bits, worst -15.1 ps at ``phy_rdata[1607]``
+         into ``u_channel2``'s ``g_group[7].g_lane[0].u_lane.read_port[7]``.
+         ``u_channel2``'s port registers sit at +0.6 to +30.6 ps from the
+         mean (limit +-30 ps)
+     * - func, FF
+       - hold -4.1 ps at ``u_centering.upper_records[90]`` SI, -1.1 ps at
+         the same FIFO register as at SS
+     * - shift, SS
+       - ``u_channel1``'s port registers at -32.2 to -2.2 ps from the
+         mean, 171 outside
+     * - shift, FF
+       - pass
+
+  The port registers spread 44.1 ps across the partitions at SS (39.1 ps
+  in the signed-off layout). ``u_channel2`` is clocked about 14 ps after
+  ``u_channel1``. ``make`` stopped at this failure, so the clock slew
+  check did not run.
+
+Two of these failures come from settings that name the signed-off
+chain's cells. The second round buffers the scan input of
+``g_entry[13].word[27]``, the first register of ``scan_in[41]`` there.
+The rebuilt chains are stitched by placement and start at
+``g_entry[15].word[27]`` instead. The partition's second round buffers
+the 39 ``read_port`` registers that failed flat in the signed-off
+layout. In the rebuilt one, ``u_channel2`` is clocked later, and 48 bits
+still fail. The 19 worst of them are in groups 6 and 7. The next rounds are therefore set from
+these reports: the top's partition clock branches balanced again, and
+hold repaired at the scan inputs' first registers and the ``read_port``
+registers that fail here.
+
+DRT-1231 in the patch rounds
+============================
+
+Of the four patch rounds that the clean chain has run, two stopped on
+DRT-1231 in the third pass of an incremental detailed route: the
+partition's first round (twice) and the top's second. Each time the pin
+was the scan input of an ``SDFHx1_ASAP7_75t_L`` flop. The top's pin,
+``u_mgmt.u_request_fifo.g_entry[14].word[23]`` (mirrored in x), sits in
+a row packed with hold buffers and clock buffers of the request FIFO,
+and its scan input is driven by an older hold buffer that the round did
+not touch. We have not found why the router loses its access point.
+
+Routing only the changed nets saves no time here. The top's second round
+routed 199 nets around the kept wires for about half an hour (14 minutes
+a pass) before it stopped, and then routed all 37,234 nets in detail in
+42 minutes. In the signed-off
+chain, the top's first round (whole top, 52 min at 14 threads) and second
+round (204 nets, 52 min) took as long as each other. A whole-level route
+changes every wire, so slack can move by a few picoseconds, and the round
+after it reads the new parasitics.
+
 What is open
 ============
 
@@ -155,4 +230,7 @@ What is open
   chain's layout has (the top's third and fourth rounds name repeaters
   that its earlier rounds added). In the clean build these may be
   missing, which stops the round, or may be other cells. Their settings
-  are to be read again from the clean build's own sign-off reports.
+  are to be read again from the clean build's own sign-off reports. Those
+  rounds can route the whole level in detail from the start
+  (``PATCH_REROUTE=detailed``), which costs no more time than the
+  incremental route and has not stopped on DRT-1231 so far.

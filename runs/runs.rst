@@ -319,3 +319,47 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - n/a
      - clean_signoff.rst
+   * - clean make signoff: partition patch round 2, whole sign-off run, SIGNOFF PASS
+     - trn_channel
+     - routed, GDS (variant patch2, clean clone)
+     - +45.9 (sign-off)
+     - 0
+     - +5.9 (sign-off, FF)
+     - 0 (incremental)
+     - 0 (router and deck)
+     - 22,050 die, 5,278 cell area
+     - not counted
+     - clean_signoff.rst
+   * - clean make signoff: top ECO stage
+     - trn_top
+     - routed, GDS (variant eco, clean clone)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 202,500 die
+     - n/a
+     - clean_signoff.rst
+   * - clean make signoff: top patch round 1 (whole top routed again)
+     - trn_top
+     - routed, GDS (variant patch, clean clone)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - 202,500 die
+     - n/a
+     - clean_signoff.rst
+   * - clean make signoff: top patch round 2 (second try after DRT-1231), partial sign-off run and flat timing
+     - trn_top
+     - routed, GDS (variant patch2, clean clone)
+     - +17.6 (sign-off, func)
+     - 0
+     - +3.6 (sign-off, FF); flat -15.6 (SS), -4.1 (FF)
+     - 0
+     - 0 (router)
+     - 202,500 die
+     - n/a
+     - clean_signoff.rst
