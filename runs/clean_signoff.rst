@@ -184,8 +184,11 @@ These ran on the rebuilt top's ``patch2`` with the rebuilt partition's
 
   The port registers spread 44.1 ps across the partitions at SS (39.1 ps
   in the signed-off layout). ``u_channel2`` is clocked about 14 ps after
-  ``u_channel1``. ``make`` stopped at this failure, so the clock slew
-  check did not run.
+  ``u_channel1``.
+- ``make check-clock-slew CHECKS_TOP_FINAL=patch2``, run on its own after
+  that, fails at SS in both modes: 4 of 37,656 ``clk`` tree pins over
+  80 ps, worst 83.3 ps at ``u_channel0/sram_clock_feed_1/A`` (69.7 ps at
+  FF). ``mgmt_clk`` passes.
 
 Two of these failures come from settings that name the signed-off
 chain's cells. The second round buffers the scan input of
