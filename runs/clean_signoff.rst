@@ -157,7 +157,11 @@ These ran on the rebuilt top's ``patch2`` with the rebuilt partition's
   slack,electrical,clocks -j 6``: slack passes (36 of 36) and electrical
   passes (13 of 13). Setup is +17.6 ps at SS, where the signed-off top
   read +63.2 ps, and hold is +3.6 ps at FF, +11.2 ps at TT and +22.1 ps
-  at SS. The clocks group had not ended when this record was written.
+  at SS. The clocks group passes (16 of 16, 18 minutes), with little to
+  spare: port skew 49.6 ps at SS (limit 50 ps, at
+  ``u_centering.upper_records[90]``) and clock slew 57.8 ps at TT (limit
+  60 ps, at ``g_boundary[0].map_rdata[55]``). The run ends ``SIGNOFF
+  PARTIAL``, since the other groups did not run.
 - ``make check-flat-timing CHECKS_TOP_FINAL=patch2`` fails in three of
   its four runs:
 

@@ -57,7 +57,7 @@ table of runs and a record of each.
 | Clock slew | 80 ps | pass: every pin of both trees within 80 ps at SS and FF in both modes. The partition's first patch round split its three long upper clock nets (90.6 ps at SS before, 73.5 after); sign-off reads 53.0 ps at TT at the top (limit 60) | runs/project_checks.rst, run 9; runs/channel_clock.rst |
 | Top routing | no overflow, no DRC | patch run 2 (first round, whole top routed again): global route no overflow (368,176 um), detailed route 0 violations (315,473 um); later rounds route only their changed nets, 0 violations (patch run 5: 5 nets, 316,122 um); sign-off drc 0 violations on its 414 windows | runs/top_routed.rst, patch runs 2 to 5 |
 | Project checks | scan shift, four-state reset, layout figures, flat timing, clock slew, Gray pointers, mutant proofs | all pass (`make project-checks`, 32 min). Flat timing: setup +41.3 ps at SS, hold +7.8 ps at SS and +0.3 ps at FF, every `phy_rdata` and `phy_wdata` bit, port registers -9.5 to +29.5 ps from the mean in func mode and -28.3 to +10.8 ps in shift mode (+-30 ps) | runs/project_checks.rst, run 9 |
-| `make signoff` from a clean checkout | one run passes at both levels | under way. The rebuilt partition passes whole sign-off runs at its ECO stage (setup +42.0 ps, hold +3.8 ps) and at its last round, `patch2` (SIGNOFF PASS, 27 groups: setup +45.9 ps, hold +5.9 ps, 67.4 mW). Its first patch round stopped twice on DRT-1231 and then routed to 0 violations on a try that routes the whole partition again in detail, which the round now does after such a stop. The top's ECO stage and first two patch rounds are routed to GDS (0 violations; the second round after DRT-1231 on its second try). On the second round, sign-off's slack and electrical groups pass (setup +17.6 ps, hold +3.6 ps), and flat timing fails: hold -15.6 ps at SS and -4.1 ps at FF, 48 `phy_rdata` bits, and the port band by 0.6 and 2.2 ps; clock slew reads 83.3 ps at SS on 4 pins (limit 80). The rounds' settings name cells of the signed-off chain (scan inputs' first registers, `read_port` registers, the third and fourth rounds' repeaters) and have to be set again from these reports. The two whole sign-off runs and the project checks have not run | runs/clean_signoff.rst |
+| `make signoff` from a clean checkout | one run passes at both levels | under way. The rebuilt partition passes whole sign-off runs at its ECO stage (setup +42.0 ps, hold +3.8 ps) and at its last round, `patch2` (SIGNOFF PASS, 27 groups: setup +45.9 ps, hold +5.9 ps, 67.4 mW). Its first patch round stopped twice on DRT-1231 and then routed to 0 violations on a try that routes the whole partition again in detail, which the round now does after such a stop. The top's ECO stage and first two patch rounds are routed to GDS (0 violations; the second round after DRT-1231 on its second try). On the second round, sign-off's slack, electrical and clocks groups pass (setup +17.6 ps, hold +3.6 ps, port skew 49.6 of 50 ps), and flat timing fails: hold -15.6 ps at SS and -4.1 ps at FF, 48 `phy_rdata` bits, and the port band by 0.6 and 2.2 ps; clock slew reads 83.3 ps at SS on 4 pins (limit 80). The rounds' settings name cells of the signed-off chain (scan inputs' first registers, `read_port` registers, the third and fourth rounds' repeaters) and have to be set again from these reports. The two whole sign-off runs and the project checks have not run | runs/clean_signoff.rst |
 | Top clock balance (DR-1) | port registers within 60 ps across the partitions | 39.1 ps at SS, 26.2 ps at FF | runs/project_checks.rst, run 9 |
 
 Figures are from the runs of the commit that added this table; placement
