@@ -96,7 +96,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 # PATCH_VARIANT is the top's last round, and CHANNEL_PATCH_VARIANT the
 # partition's, whose views and layout the top's final variant takes.
 PATCH_VARIANT = patch4
-CHANNEL_PATCH_VARIANT = patch2
+CHANNEL_PATCH_VARIANT = patch3
 TOP_FINAL_VARIANT = final
 
 .PHONY: trn_top-patch
@@ -131,13 +131,15 @@ $(eval $(call patch_round,trn_top,patch3,patch2))
 $(eval $(call patch_round,trn_top,patch4,patch3))
 
 # The partition's rounds on its ECO result: clock slew at SS and the port
-# registers' arrival band, then the phy_rdata hold that flat timing reads
+# registers' arrival band, then the phy_rdata hold that flat timing reads,
+# then that hold again and an SRAM clock feed's slew on the rebuilt layout
 .PHONY: trn_channel-patch
 trn_channel-patch:
 	$(MAKE) -f flow/flow.mk trn_channel-eco
 	$(MAKE) -f flow/flow.mk $(call results_of,trn_channel,$(CHANNEL_PATCH_VARIANT))/6_final.gds
 $(eval $(call patch_round,trn_channel,patch,$(ECO_VARIANT)))
 $(eval $(call patch_round,trn_channel,patch2,patch))
+$(eval $(call patch_round,trn_channel,patch3,patch2))
 
 # PARTITION VIEWS
 # Abstract LEF and one Liberty model a corner, from the partition after its

@@ -1,11 +1,11 @@
 include = "signoff/trn_channel.limits.toml"
 design = "designs/trn_channel.json"
 
-# The routed layout comes from the second patch round on the ECO stage's
-# result (variant patch2); -D variant=patch judges the first round,
-# -D variant=eco the ECO stage, -D variant=base the layout before it
+# The routed layout comes from the third patch round on the ECO stage's
+# result (variant patch3); -D variant=patch2 or patch judges an earlier
+# round, -D variant=eco the ECO stage, -D variant=base the layout before it
 [vars]
-variant = "patch2"
+variant = "patch3"
 
 [files]
 synth = "build/trn_channel/results/asap7/trn_channel/base/1_2_yosys.v"

@@ -8,8 +8,8 @@ design = "designs/trn_top.json"
 # stage, -D variant=base the layout before it
 [vars]
 variant = "final"
-channel_variant = "patch2"
-channel_views = "patch2"
+channel_variant = "patch3"
+channel_views = "patch3"
 
 [files]
 synth = "build/trn_top/results/asap7/trn_top/base/1_2_yosys.v"

@@ -66,6 +66,6 @@ export OR_SEED = 1
 
 # The patch rounds on the routed ECO result (flow/common/eco_patch.tcl) take
 # their settings from flow/trn_channel/<variant>.mk
-ifneq ($(filter patch patch2,$(FLOW_VARIANT)),)
+ifneq ($(filter patch patch2 patch3,$(FLOW_VARIANT)),)
 include flow/trn_channel/$(FLOW_VARIANT).mk
 endif
