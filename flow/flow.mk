@@ -95,7 +95,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
 # (PATCH_REROUTE); the flow's own fill, final report and GDS steps follow.
 # PATCH_VARIANT is the top's last round, and CHANNEL_PATCH_VARIANT the
 # partition's, whose views and layout the top's final variant takes.
-PATCH_VARIANT = patch4
+PATCH_VARIANT = patch3
 CHANNEL_PATCH_VARIANT = patch3
 TOP_FINAL_VARIANT = final
 
@@ -128,7 +128,6 @@ endef
 $(eval $(call patch_round,trn_top,patch,$(ECO_VARIANT)))
 $(eval $(call patch_round,trn_top,patch2,patch))
 $(eval $(call patch_round,trn_top,patch3,patch2))
-$(eval $(call patch_round,trn_top,patch4,patch3))
 
 # The partition's rounds on its ECO result: clock slew at SS and the port
 # registers' arrival band, then the phy_rdata hold that flat timing reads,

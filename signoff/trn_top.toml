@@ -1,9 +1,9 @@
 include = "signoff/trn_top.limits.toml"
 design = "designs/trn_top.json"
 
-# The routed layout is the fourth patch round's database (variant patch4),
-# finished again with the partition's second patch round (variant final);
-# -D variant=patch4 with -D channel_variant=eco -D channel_views=base
+# The routed layout is the third patch round's database (variant patch3),
+# finished again with the partition's third patch round (variant final);
+# -D variant=patch3 with -D channel_variant=eco -D channel_views=base
 # judges it with the partition's ECO result, -D variant=eco the top's ECO
 # stage, -D variant=base the layout before it
 [vars]
