@@ -44,9 +44,9 @@ Hand-off
      - constraints of the modes ``func`` and ``shift``, written out flat
 
 The views of the top come from its routed variant ``final``. This is the
-database of the fourth patch round (variant ``patch4``), finished again with
+database of the third patch round (variant ``patch3``), finished again with
 the last views and layout of the partition. The views of the partition come
-from its variant ``patch2``, the second patch round on its ECO result, and
+from its variant ``patch3``, the third patch round on its ECO result, and
 its abstract and models are the views that the top is built with. These are
 the variants that ``make signoff`` judges. The slow corner is SS at 0.63 V
 and 100 C.
@@ -451,23 +451,22 @@ checkout passes at both levels and ``signoff/pending`` is empty. The README
 table gives the current state. The points that concern integration are
 these:
 
-* The hand-off variants ``patch2`` and ``final`` pass the sign-off
-  command's whole runs and the project's checks (runs/channel_clock.rst,
-  partition patch run 2; runs/top_routed.rst, final layout;
-  runs/project_checks.rst, run 9), but were built stage by stage and not
-  yet by one ``make signoff`` from a clean checkout. Their partition went
-  through the clock tree before a later change of the post-CTS hook, so a
-  clean build gives a different layout of both levels from that stage on.
-  The clean run is under way (runs/clean_signoff.rst). Its partition
-  passes a whole sign-off run. On its top's second patch round, flat
-  timing fails on hold and on the port band, since the rounds' settings
-  name cells of the signed-off chain. The clean build needs settings of
-  its own from there on.
-* The hold margin of flat timing at FF is +0.3 ps, at the top's boundary
-  registers of ``u_channel1``, and the port-register window keeps 1.8 ps
-  at its lower edge in ``shift`` mode (runs/project_checks.rst, run 9).
-  A change of the clock arrival at the partitions on the chip side of the
-  ``clk`` pin does not move these, but any change inside the block does.
+* The hand-off variants ``patch3`` and ``final`` were built by the steps
+  of ``make signoff`` in a fresh clone (runs/clean_signoff.rst). The
+  partition's whole sign-off run passes, and so do the project's checks
+  (runs/project_checks.rst, run 11). The top's whole run passed every
+  design group and failed ``record``, whose file held the earlier
+  layout's setup slack. The file is renewed, and the top's whole run has
+  not been made again. A repeat of that rebuild has not been
+  run. Figures in this document that name runs of the earlier,
+  stage-by-stage chain describe that chain's layout.
+* The margins of flat timing are thin: hold +1.2 ps at SS and +1.7 ps at
+  FF at the top's own registers, setup +4.9 ps at SS, and the
+  port-register window keeps 3.4 ps at its lower edge in ``shift`` mode
+  and 3.8 ps at its upper edge in ``func`` mode (runs/project_checks.rst,
+  run 11). A change of the clock arrival at the partitions on the chip
+  side of the ``clk`` pin does not move these, but any change inside the
+  block does.
 * The ECO to 10 ps of hold uncertainty and a transition limit of 100 ps is
   not yet made. The views handed off carry 5 ps and 150 ps.
 * Figures on paths through the SRAMs rest on their typical-only timing views

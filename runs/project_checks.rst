@@ -416,3 +416,49 @@ lanes at depth 10 its induction ran into the same 15-minute time-out.
 
 ``point_attributes`` top was not run again, since none of its files
 changed.
+
+Run 11: every check on the rebuilt layout
+=========================================
+
+``make project-checks`` in the clean clone (runs/clean_signoff.rst), with
+the defaults that read the top's variant ``final`` and the partition's
+third round, ``patch3``. It ran from 23:42 to 00:26 on 26 and 27 December,
+44 minutes, beside the top's whole sign-off run. Every check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing
+     - pass in both modes at SS and FF. Setup +4.9 ps at SS
+       (``u_apply.record_index[0]`` to ``u_apply.read_word[6]``), hold
+       +1.2 ps at SS (``apply_accepted``) and +1.7 ps at FF (func), +18.3
+       and +5.6 ps in shift mode. Every ``phy_rdata`` bit passes (worst
+       hold +7.9 ps at SS, in ``u_channel2``). Port registers from the
+       mean: -8.8 to +26.2 ps in func mode at SS, -26.6 to +8.5 ps in shift
+       mode; spread across the partitions 35.0 ps at SS and 22.3 ps at FF
+       (limit 60 ps)
+   * - clock slew
+     - pass in both modes at SS and FF. Worst 77.8 ps at SS (65.9 ps at
+       FF) at ``u_channel0/clkbuf_leaf_15_clk_regs/A`` on ``clk``, 31.8 ps
+       on ``mgmt_clk``
+   * - layout figures, partition
+     - pass: hold buffers 9.86% of cell area (520.7 um2, 7,140 cells),
+       SLVT 11.76%, utilization 54.96%
+   * - layout figures, top
+     - pass: hold buffers 8.61% (363.5 um2, 4,970 cells), SLVT 4.33%,
+       channels 9.888 um
+   * - scan shift
+     - pass: 10 chains in the partition (641 bits in 584 cycles); 46 chains
+       at the top, through each partition copy (4,011 bits in 869 cycles)
+   * - four-state reset, Gray pointers
+     - pass
+   * - mutant proofs
+     - pass, all six tasks
+
+The margins are thin in three places: hold +1.2 ps at SS into
+``apply_accepted``, setup +4.9 ps at SS into ``u_apply.read_word[6]``
+(+17.6 ps on the second round, whose route differed), and the port band,
+3.4 ps inside its lower edge in shift mode (``u_channel1``) and 3.8 ps
+inside its upper edge in func mode (``u_channel2``).

@@ -363,3 +363,36 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - n/a
      - clean_signoff.rst
+   * - clean make signoff: partition patch round 3, whole sign-off run, SIGNOFF PASS
+     - trn_channel
+     - routed, GDS (variant patch3, clean clone)
+     - +45.4 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0 (global route of 53 changed nets)
+     - 0 (router and deck)
+     - 22,050 die, 5,281 cell area
+     - not counted
+     - clean_signoff.rst
+   * - clean make signoff: top patch round 3 (whole top routed in detail), flat timing and clock slew pass
+     - trn_top
+     - routed, GDS (variant patch3, clean clone)
+     - +4.9 (sign-off and flat, func)
+     - 0
+     - +9.0 (sign-off, FF); flat +1.2 (SS), +1.7 (FF)
+     - 0 (global route of 36 changed nets)
+     - 0 (router)
+     - 202,500 die
+     - n/a
+     - clean_signoff.rst
+   * - clean make signoff: top variant final, whole sign-off run, SIGNOFF FAIL on record only (28 groups pass)
+     - trn_top
+     - routed, GDS (variant final, clean clone)
+     - +4.9 (sign-off)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 (router and deck)
+     - 202,500 die
+     - n/a
+     - clean_signoff.rst

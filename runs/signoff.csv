@@ -7,10 +7,10 @@ trn_channel,core_area_um2,21263.4
 trn_channel,die_area_um2,22050
 trn_channel,excepted_endpoints,0
 trn_channel,exceptions,2
-trn_channel,hold_slack_ns,0.002734
+trn_channel,hold_slack_ns,0.005638
 trn_channel,period_ns,1
 trn_channel,power_mw,67.3691
-trn_channel,setup_slack_ns,0.043494
+trn_channel,setup_slack_ns,0.045385
 trn_channel,synth_cells,27105
 trn_channel,timed_endpoints,23712
 trn_channel,wire_length_um,282632
@@ -22,11 +22,11 @@ trn_top,core_area_um2,199501
 trn_top,die_area_um2,202500
 trn_top,excepted_endpoints,354
 trn_top,exceptions,9
-trn_top,hold_slack_ns,0.007827
+trn_top,hold_slack_ns,0.009029
 trn_top,max_delays_ns,1
 trn_top,period_ns,1
 trn_top,power_mw,288.634
-trn_top,setup_slack_ns,0.049306
+trn_top,setup_slack_ns,0.004897
 trn_top,synth_cells,17590
 trn_top,timed_endpoints,29446
 trn_top,wire_length_um,316123
