@@ -64,15 +64,13 @@ ci-flow: flow-ci
 	$(MAKE) check-floorplan-selftest early
 
 # SIGN-OFF
-# Both levels to GDS and through their ECO stage (the top through its patch
-# too), the partition's views for the top, the sign-off command on each
-# level, then the project's own checks. Every step runs, and the target
-# fails if any of them fails.
+# Both levels to GDS and through their repair stage, the partition's views
+# for the top, the sign-off command on each level, then the project's own
+# checks. Every step runs, and the target fails if any of them fails.
 .PHONY: signoff implement signoff-runs project-checks
 
 implement:
-	$(MAKE) trn_channel-views
-	$(MAKE) trn_top-patch
+	$(MAKE) implement-levels
 	python3 scripts/input_stamps.py save
 
 signoff-runs:

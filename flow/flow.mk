@@ -1,5 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CORES ?= 4
+# Every stage runs at this thread count, whatever make's command line says:
+# multi-threaded steps such as detailed routing can place and route
+# differently at another count, so a rebuild must use the same one
+override FLOW_CORES := 8
 FLOW_LEVELS = trn_channel trn_top
 FLOW_VARIANT ?= base
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -55,150 +58,77 @@ $(1)-stage-%:
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 
-# ECO
+# REPAIR
 # The last violations of a routed level are mended by a scripted stage,
-# flow/common/eco.tcl, in the variant eco: it starts from a copy of the
-# routed database of the variant base, mends it on that database's
+# flow/common/repair.tcl, in the variant repair: it starts from a copy of
+# the routed database of the variant base, mends it on that database's
 # extracted parasitics, and hands the placement to the flow's own routing,
 # fill, final report and GDS steps, which write 6_final.* of the variant
-# eco.
-ECO_VARIANT = eco
+# repair. Each level's repair result is its last layout: the partition's
+# views and GDS for the top come from it.
+REPAIR_VARIANT = repair
 results_of = build/$(1)/results/asap7/$(1)/$(2)
 logs_of = build/$(1)/logs/asap7/$(1)/$(2)
+CHANNEL_REPAIR_GDS = $(call results_of,trn_channel,$(REPAIR_VARIANT))/6_final.gds
 
-define eco_targets
-.PHONY: $(1)-eco
-$(1)-eco:
+define repair_targets
+.PHONY: $(1)-repair
+$(1)-repair:
 	$$(MAKE) -f flow/flow.mk $(1)-orfs-finish
-	$$(MAKE) -f flow/flow.mk $$(call results_of,$(1),$$(ECO_VARIANT))/6_final.gds
+	$$(MAKE) -f flow/flow.mk $$(call results_of,$(1),$$(REPAIR_VARIANT))/6_final.gds
 
-$$(call results_of,$(1),$$(ECO_VARIANT))/6_final.gds: $$(call results,$(1))/6_final.odb flow/common/eco.tcl
-	mkdir -p $$(call results_of,$(1),$$(ECO_VARIANT))
-	cp $$(call results,$(1))/6_final.odb $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.odb
-	cp $$(call results,$(1))/6_final.sdc $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.sdc
-	cp $$(call results,$(1))/6_final.spef $$(call results_of,$(1),$$(ECO_VARIANT))/5_eco_source.spef
-	rm -f $$(call results_of,$(1),$$(ECO_VARIANT))/4_cts.odb
-	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) RUN_SCRIPT=flow/common/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco run
-	test -s $$(call results_of,$(1),$$(ECO_VARIANT))/4_cts.odb
-	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(ECO_VARIANT) \
+$$(call results_of,$(1),$$(REPAIR_VARIANT))/6_final.gds: $$(call results,$(1))/6_final.odb flow/common/repair.tcl $(2)
+	mkdir -p $$(call results_of,$(1),$$(REPAIR_VARIANT))
+	cp $$(call results,$(1))/6_final.odb $$(call results_of,$(1),$$(REPAIR_VARIANT))/5_repair_source.odb
+	cp $$(call results,$(1))/6_final.sdc $$(call results_of,$(1),$$(REPAIR_VARIANT))/5_repair_source.sdc
+	cp $$(call results,$(1))/6_final.spef $$(call results_of,$(1),$$(REPAIR_VARIANT))/5_repair_source.spef
+	rm -f $$(call results_of,$(1),$$(REPAIR_VARIANT))/4_cts.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(REPAIR_VARIANT) RUN_SCRIPT=flow/common/repair.tcl \
+	  RUN_LOG_NAME_STEM=6_0_repair run
+	test -s $$(call results_of,$(1),$$(REPAIR_VARIANT))/4_cts.odb
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(REPAIR_VARIANT) \
 	  do-route do-finish do-gds
 	test -s $$@
 endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call eco_targets,$(level))))
-
-# PATCH
-# Where a level's ECO result still misses transition, clock slew or hold on
-# its extracted parasitics (the top), flow/common/eco_patch.tcl mends it in
-# rounds, each in a variant of its own on the previous round's result, and
-# routes again, only the nets that changed or the whole level
-# (PATCH_REROUTE); the flow's own fill, final report and GDS steps follow.
-# PATCH_VARIANT is the top's last round, and CHANNEL_PATCH_VARIANT the
-# partition's, whose views and layout the top's final variant takes.
-PATCH_VARIANT = patch3
-CHANNEL_PATCH_VARIANT = patch3
-TOP_FINAL_VARIANT = final
-
-.PHONY: trn_top-patch
-trn_top-patch:
-	$(MAKE) -f flow/flow.mk trn_top-eco
-	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds
-	$(MAKE) -f flow/flow.mk trn_channel-patch-views
-	$(MAKE) -f flow/flow.mk $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/6_final.gds
-
-# A round (variant $(2)) of the level $(1) on the routed result of its
-# variant $(3), with the settings in flow/$(1)/$(2).mk
-define patch_round
-$$(call results_of,$(1),$(2))/6_final.gds: $$(call results_of,$(1),$(3))/6_final.gds flow/common/eco_patch.tcl flow/$(1)/$(2).mk
-	mkdir -p $$(call results_of,$(1),$(2))
-	cp $$(call results_of,$(1),$(3))/6_final.odb $$(call results_of,$(1),$(2))/5_patch_source.odb
-	cp $$(call results_of,$(1),$(3))/6_final.sdc $$(call results_of,$(1),$(2))/5_patch_source.sdc
-	cp $$(call results_of,$(1),$(3))/6_final.spef $$(call results_of,$(1),$(2))/5_patch_source.spef
-	rm -f $$(call results_of,$(1),$(2))/5_route.odb
-	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/common/eco_patch.tcl \
-	  RUN_LOG_NAME_STEM=5_patch run || { \
-	  grep -q 'DRT-1231' $$(call logs_of,$(1),$(2))/5_patch.log || exit 1; \
-	  cp $$(call logs_of,$(1),$(2))/5_patch.log $$(call logs_of,$(1),$(2))/5_patch_try1.log; \
-	  $$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) RUN_SCRIPT=flow/common/eco_patch.tcl \
-	    PATCH_RETRY=1 RUN_LOG_NAME_STEM=5_patch run; }
-	test -s $$(call results_of,$(1),$(2))/5_route.odb
-	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$(2) do-finish do-gds
-	test -s $$@
-endef
-$(eval $(call patch_round,trn_top,patch,$(ECO_VARIANT)))
-$(eval $(call patch_round,trn_top,patch2,patch))
-$(eval $(call patch_round,trn_top,patch3,patch2))
-
-# The partition's rounds on its ECO result: clock slew at SS and the port
-# registers' arrival band, then the phy_rdata hold that flat timing reads,
-# then that hold again and an SRAM clock feed's slew on the rebuilt layout
-.PHONY: trn_channel-patch
-trn_channel-patch:
-	$(MAKE) -f flow/flow.mk trn_channel-eco
-	$(MAKE) -f flow/flow.mk $(call results_of,trn_channel,$(CHANNEL_PATCH_VARIANT))/6_final.gds
-$(eval $(call patch_round,trn_channel,patch,$(ECO_VARIANT)))
-$(eval $(call patch_round,trn_channel,patch2,patch))
-$(eval $(call patch_round,trn_channel,patch3,patch2))
+$(eval $(call repair_targets,trn_channel))
+$(eval $(call repair_targets,trn_top,$(CHANNEL_REPAIR_GDS)))
 
 # PARTITION VIEWS
-# Abstract LEF and one Liberty model a corner, from the partition after its
-# ECO, or in CI from an earlier stage of the CI variant
+# Abstract LEF and one Liberty model a corner, from the partition's repair
+# result, or in CI from an earlier stage of the CI variant
 VIEW_SOURCE ?= 6_final
-VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_SOURCE)),$(ECO_VARIANT),$(FLOW_VARIANT))
+VIEW_VARIANT = $(if $(filter 6_final,$(VIEW_SOURCE)),$(REPAIR_VARIANT),$(FLOW_VARIANT))
 
 .PHONY: trn_channel-views
 trn_channel-views:
 ifeq ($(VIEW_SOURCE),6_final)
-	$(MAKE) -f flow/flow.mk trn_channel-eco
+	$(MAKE) -f flow/flow.mk trn_channel-repair
 else
 	$(ORFS) $(call orfs_args,trn_channel) $(CURDIR)/$(call results,trn_channel)/2_1_floorplan.odb
 	$(ORFS) $(call orfs_args,trn_channel) $(CURDIR)/$(call results,trn_channel)/$(VIEW_SOURCE).odb
 endif
 	$(MAKE) -f flow/flow.mk $(CHANNEL_VIEWS)/trn_channel.lef
 
-# Views of the partition's routed database $(2)/$(3) in the folder $(1)
-define views_rule
-$(1)/trn_channel.lef: $$(call results_of,trn_channel,$(2))/$(3).odb flow/trn_channel/views.tcl
+# Each corner's view is written in a session of its own: with several
+# corners loaded, the fast view got the slow clock-to-output
+$(CHANNEL_VIEWS)/trn_channel.lef: $(call results_of,trn_channel,$(VIEW_VARIANT))/$(VIEW_SOURCE).odb flow/trn_channel/views.tcl
 	for corner in slow fast typical; do \
-	  $$(ORFS) $$(call orfs_args,trn_channel) FLOW_VARIANT=$(2) CORNERS=$$$$corner VIEW_SOURCE=$(3) \
-	    CHANNEL_VIEWS=$(1) RUN_SCRIPT=flow/trn_channel/views.tcl \
-	    RUN_LOG_NAME_STEM=views_$$$$corner run; \
+	  $(ORFS) $(call orfs_args,trn_channel) FLOW_VARIANT=$(VIEW_VARIANT) CORNERS=$$corner VIEW_SOURCE=$(VIEW_SOURCE) \
+	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) RUN_SCRIPT=flow/trn_channel/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner run; \
 	done
-	test -s $(1)/trn_channel_slow.lib
-	test -s $(1)/trn_channel_fast.lib
-	test -s $(1)/trn_channel_typical.lib
-	test -s $$@
-endef
-$(eval $(call views_rule,$(CHANNEL_VIEWS),$(VIEW_VARIANT),$(VIEW_SOURCE)))
-
-# Views of the partition's last round, which the top's final variant reads
-CHANNEL_PATCH_VIEWS = $(CURDIR)/build/trn_channel/views/$(CHANNEL_PATCH_VARIANT)
-CHANNEL_PATCH_GDS = $(CURDIR)/$(call results_of,trn_channel,$(CHANNEL_PATCH_VARIANT))/6_final.gds
-ifneq ($(CHANNEL_VIEWS),$(CHANNEL_PATCH_VIEWS))
-$(eval $(call views_rule,$(CHANNEL_PATCH_VIEWS),$(CHANNEL_PATCH_VARIANT),6_final))
-endif
-
-.PHONY: trn_channel-patch-views
-trn_channel-patch-views:
-	$(MAKE) -f flow/flow.mk trn_channel-patch
-	$(MAKE) -f flow/flow.mk $(CHANNEL_PATCH_VIEWS)/trn_channel.lef
+	test -s $(CHANNEL_VIEWS)/trn_channel_slow.lib
+	test -s $(CHANNEL_VIEWS)/trn_channel_fast.lib
+	test -s $(CHANNEL_VIEWS)/trn_channel_typical.lib
+	test -s $@
 
 trn_top-synth trn_top-floorplan trn_top-gp trn_top-place: trn_channel-views
 
-# TOP FINAL LAYOUT
-# The top's last routed database, unchanged, finished again with the
-# partition's last views and layout, so that its GDS holds the partition
-# as the partition's own sign-off judged it. The partition's rounds keep
-# its pins and abstract.
-$(call results_of,trn_top,$(TOP_FINAL_VARIANT))/6_final.gds: $(call results_of,trn_top,$(PATCH_VARIANT))/6_final.gds \
-    $(CHANNEL_PATCH_VIEWS)/trn_channel.lef $(CHANNEL_PATCH_GDS)
-	cmp $(CHANNEL_VIEWS)/trn_channel.lef $(CHANNEL_PATCH_VIEWS)/trn_channel.lef
-	mkdir -p $(call results_of,trn_top,$(TOP_FINAL_VARIANT))
-	cp $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.odb $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/5_route.odb
-	cp $(call results_of,trn_top,$(PATCH_VARIANT))/5_route.sdc $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/5_route.sdc
-	$(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(TOP_FINAL_VARIANT) \
-	  CHANNEL_VIEWS=$(CHANNEL_PATCH_VIEWS) CHANNEL_GDS=$(CHANNEL_PATCH_GDS) do-finish do-gds
-	test -s $@
+# TOP LAYOUT
+# The top's repair result, with the partition's layout in its GDS
+.PHONY: implement-levels
+implement-levels: trn_channel-views
+	$(MAKE) -f flow/flow.mk trn_top-repair
 
 # HAND-OFF
 # Final layout, abstract, timing model a corner, netlist, parasitics and
@@ -206,7 +136,7 @@ $(call results_of,trn_top,$(TOP_FINAL_VARIANT))/6_final.gds: $(call results_of,t
 # partition's abstract and models are its views for the top.
 HANDOFF = build/handoff
 HANDOFF_MODES = func shift
-handoff_results = $(call results_of,$(1),$(if $(filter trn_top,$(1)),$(TOP_FINAL_VARIANT),$(CHANNEL_PATCH_VARIANT)))
+handoff_results = $(call results_of,$(1),$(REPAIR_VARIANT))
 
 # handoff_copy LEVEL: layout, netlist and parasitics
 define handoff_copy
@@ -227,23 +157,23 @@ define handoff_sdc
 endef
 
 .PHONY: handoff
-handoff: trn_top-patch
+handoff: implement-levels
 	rm -rf $(HANDOFF)
 	$(call handoff_copy,trn_channel)
 	for corner in slow fast typical; do \
-	  cp $(CHANNEL_PATCH_VIEWS)/trn_channel_$$corner.lib $(HANDOFF)/trn_channel/trn_channel_$$corner.lib; \
+	  cp $(CHANNEL_VIEWS)/trn_channel_$$corner.lib $(HANDOFF)/trn_channel/trn_channel_$$corner.lib; \
 	done
-	cp $(CHANNEL_PATCH_VIEWS)/trn_channel.lef $(HANDOFF)/trn_channel/trn_channel.lef
-	$(call handoff_sdc,trn_channel,$(CHANNEL_PATCH_VIEWS))
+	cp $(CHANNEL_VIEWS)/trn_channel.lef $(HANDOFF)/trn_channel/trn_channel.lef
+	$(call handoff_sdc,trn_channel,$(CHANNEL_VIEWS))
 	$(call handoff_copy,trn_top)
 	for corner in slow fast typical; do \
-	  $(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(TOP_FINAL_VARIANT) CORNERS=$$corner \
-	    CHANNEL_VIEWS=$(CHANNEL_PATCH_VIEWS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/trn_top HANDOFF_CLOCKS="clk 1000 mgmt_clk 5000" \
+	  $(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(REPAIR_VARIANT) CORNERS=$$corner \
+	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/trn_top HANDOFF_CLOCKS="clk 1000 mgmt_clk 5000" \
 	    RUN_SCRIPT=flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
 	  test -s $(HANDOFF)/trn_top/trn_top_$$corner.lib || exit 1; \
 	done
 	test -s $(HANDOFF)/trn_top/trn_top.lef
-	$(call handoff_sdc,trn_top,$(CHANNEL_PATCH_VIEWS))
+	$(call handoff_sdc,trn_top,$(CHANNEL_VIEWS))
 	ls -l $(HANDOFF)/trn_channel $(HANDOFF)/trn_top
 
 # PICTURES

@@ -7,10 +7,9 @@
 CHECKS_DIR ?= build/checks_sta
 CHECKS_STAGE ?= final
 CHECKS_VARIANT ?= base
-# Routed results of each level come from the variant that its last stage
-# writes: the top's final layout and the partition's third patch round
-CHECKS_TOP_FINAL ?= final
-CHECKS_CHANNEL_FINAL ?= patch3
+# Routed results of each level come from its repair stage, the last
+CHECKS_TOP_FINAL ?= repair
+CHECKS_CHANNEL_FINAL ?= repair
 CHECKS_THREADS ?= 4
 CHECKS_MODES ?= func shift
 CHECKS_CORNERS ?= slow fast

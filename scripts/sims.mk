@@ -10,11 +10,9 @@ CELL_VERILOG ?= /opt/orfs/flow/platforms/asap7/verilog/stdcell
 SCAN_SHIFT = python3 scripts/scan_shift.py
 SIM_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# Stages after routing (6_*) come from the variant that each level's last
-# stage writes: the top's final layout and the partition's third patch
-# round
-SIM_TOP_FINAL ?= final
-SIM_CHANNEL_FINAL ?= patch3
+# Stages after routing (6_*) come from each level's repair stage, the last
+SIM_TOP_FINAL ?= repair
+SIM_CHANNEL_FINAL ?= repair
 sim_results = build/$(1)/results/asap7/$(1)/$(if $(filter 6_%,$(2)),$(if $(filter trn_top,$(1)),$(SIM_TOP_FINAL),$(SIM_CHANNEL_FINAL)),$(SIM_VARIANT))
 CELL_MODELS = $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*.v) $(CELL_VERILOG)/empty.v \
   tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv

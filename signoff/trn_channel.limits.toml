@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.005, 0.030]
+
+# Outline at RTL freeze: 210 x 105 um (1:2, long edge on the PHY), which
+# holds the frozen netlist at the specification's 53% partition utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22050

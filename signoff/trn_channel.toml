@@ -1,11 +1,10 @@
 include = "signoff/trn_channel.limits.toml"
 design = "designs/trn_channel.json"
 
-# The routed layout comes from the third patch round on the ECO stage's
-# result (variant patch3); -D variant=patch2 or patch judges an earlier
-# round, -D variant=eco the ECO stage, -D variant=base the layout before it
+# The routed layout is the repair stage's result (variant repair);
+# -D variant=base judges the layout before it
 [vars]
-variant = "patch3"
+variant = "repair"
 
 [files]
 synth = "build/trn_channel/results/asap7/trn_channel/base/1_2_yosys.v"

@@ -62,3 +62,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_point_cycles"
 max = 272
+
+# Outline at RTL freeze: 900 x 225 um (4:1), four partitions in a row on
+# the PHY edge with channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 202500

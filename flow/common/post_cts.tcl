@@ -1,5 +1,3 @@
-source flow/common/sram_clocks.tcl
-global_connect
 
 # REGISTERS FAR FROM THEIR LEAF BUFFER
 # The tree builder's clustering hung u_centering.candidate_group_first on a
@@ -64,7 +62,47 @@ set ::clock_tree_built 1
 source $::env(TRN_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# BRANCH ROOTS
+# The SRAM branch and the port register spine each hang on a buffer of
+# their own, placed among the tree's buffers on the clock port's net. Hung
+# on the port's net itself, whose driver is weak, a trunk's wire slowed
+# every register by 70 ps, and one buffer for both branches made the
+# spine 18 ps late.
+proc clock_branch_root {net name master} {
+  set block [ord::get_db_block]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 978 "Clock net [$net getName] has no loads"
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$root findITerm A] connect $net
+  [$root findITerm Y] connect $output
+  $root setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $root setPlacementStatus PLACED
+  return $output
+}
+
+source flow/common/sram_clocks.tcl
 source flow/common/partition_clocks.tcl
+source flow/common/port_clock.tcl
+if {[info exists ::env(SRAM_CLOCK_LEAD)] && $::env(SRAM_CLOCK_LEAD) ne ""} {
+  source flow/common/sram_balance.tcl
+}
+if {[info exists ::env(SCAN_RESTITCH)] && $::env(SCAN_RESTITCH)} {
+  source flow/common/scan_restitch.tcl
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement

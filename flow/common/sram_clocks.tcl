@@ -16,6 +16,20 @@ proc net_driver {net} {
   return ""
 }
 
+# SRAM CLOCK BRANCH
+# Where SRAM_CLOCK_LEAD is set (the partition), the SRAMs get a branch of
+# their own from the clock port instead: a side buffer below each half of
+# the SRAM row, and repeaters at most 70 um apart to a feed buffer that
+# drives each group of SRAM clock pins (pins within SRAM_CLOCK_SPAN um). Delay stages ahead of each feed then bring its SRAMs' arrival to
+# SRAM_CLOCK_LEAD ps before the registers' mean at SS. Hung on the register
+# tree, the SRAMs were clocked 10 to 20 ps after the registers that write
+# them at FF, against their 50 ps hold time, and 59% of the partition's
+# hold buffers stood on SRAM inputs (runs/closure.rst).
+if {[info exists ::env(SRAM_CLOCK_LEAD)] && $::env(SRAM_CLOCK_LEAD) ne ""} {
+  source flow/common/sram_branch.tcl
+  return
+}
+
 proc clock_root {net roots} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getName] in $roots} {
@@ -41,6 +55,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set leaf_net [[$inst findITerm CLK] getNet]
+  if {$leaf_net eq "NULL"} {
+    continue
+  }
   set buffer [net_driver $leaf_net]
   if {$buffer eq "" || ![string match *BUF* [[$buffer getMaster] getName]]} {
     continue

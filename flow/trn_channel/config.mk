@@ -56,6 +56,20 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TRN_SDC = constraints/trn_channel/flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
+# The chains are ordered again by clock net once the tree stands
+# (flow/common/scan_restitch.tcl)
+export SCAN_RESTITCH = 1
+# The PHY port registers hang on a spine of their own, about 36 a tap,
+# 10 ps ahead of the other registers' mean (flow/common/port_clock.tcl),
+# and the SRAMs on a branch of their own, 80 ps ahead of it
+# (flow/common/sram_branch.tcl). Both are balanced by delay stages.
+export PORT_CLOCK_PORTS = phy_rdata* phy_wdata*
+export PORT_CLOCK_SINKS = 40
+export PORT_CLOCK_LEAD = 10
+export CLOCK_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
+export SRAM_CLOCK_LEAD = 80
+export SRAM_CLOCK_SPAN = 30
+export CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING LAYERS
@@ -64,8 +78,3 @@ export MAX_ROUTING_LAYER = M6
 
 export OR_SEED = 1
 
-# The patch rounds on the routed ECO result (flow/common/eco_patch.tcl) take
-# their settings from flow/trn_channel/<variant>.mk
-ifneq ($(filter patch patch2 patch3,$(FLOW_VARIANT)),)
-include flow/trn_channel/$(FLOW_VARIANT).mk
-endif

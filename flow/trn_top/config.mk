@@ -13,8 +13,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 CHANNEL_VIEWS ?= $(CURDIR)/build/trn_channel/views/base
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHANNEL_VIEWS)/trn_channel.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CHANNEL_VIEWS)/trn_channel_slow.lib
-# The partition's layout, after its ECO, goes into the top's GDS
-CHANNEL_GDS ?= $(CURDIR)/build/trn_channel/results/asap7/trn_channel/eco/6_final.gds
+# The partition's layout, after its repair stage, goes into the top's GDS
+CHANNEL_GDS ?= $(CURDIR)/build/trn_channel/results/asap7/trn_channel/repair/6_final.gds
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
 
 # CORNERS
@@ -69,26 +69,24 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TRN_SDC = constraints/trn_top/flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
+# The chains are ordered again by clock net once the tree stands
+# (flow/common/scan_restitch.tcl)
+export SCAN_RESTITCH = 1
 # Registers farther than this (um) from their leaf buffer move to a nearer
 # leaf of the same tree (flow/common/post_cts.tcl)
 export CLOCK_SINK_RADIUS = 60
 export SKIP_REPORT_METRICS = 1
 
-# ECO ON THE ROUTED DATABASE (flow/common/eco.tcl)
+# REPAIR ON THE ROUTED DATABASE (flow/common/repair.tcl)
 # The register tree is balanced once more against the partitions' register
 # arrival on the routed parasitics, with 25 ps for the early derate on its
 # insertion; clock nets whose sinks read over 55 ps at SS (sign-off's limit
 # is 60 ps at TT, which reads about 0.87 times SS on this tree) get a
 # stronger driver and a wide rule for the global route.
-export ECO_BALANCE_MASTER = trn_channel
-export ECO_BALANCE_CLOCK = clk
-export ECO_BALANCE_MARGIN = 25
-export ECO_CLOCK_SLEW = 55
-# The patch rounds on the routed ECO result (flow/common/eco_patch.tcl) take
-# their settings from flow/trn_top/<variant>.mk
-ifneq ($(filter patch patch2 patch3 patch4 patch5,$(FLOW_VARIANT)),)
-include flow/trn_top/$(FLOW_VARIANT).mk
-endif
+export REPAIR_BALANCE_MASTER = trn_channel
+export REPAIR_BALANCE_CLOCK = clk
+export REPAIR_BALANCE_MARGIN = 25
+export REPAIR_CLOCK_SLEW = 55
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2

@@ -1,6 +1,6 @@
-# ECO ON THE ROUTED DATABASE
-# Runs in the variant eco of a level, on a copy of the routed database of
-# the variant base (5_eco_source.odb, .sdc and .spef, copied by
+# REPAIR ON THE ROUTED DATABASE
+# Runs in the variant repair of a level, on a copy of the routed database of
+# the variant base (5_repair_source.odb, .sdc and .spef, copied by
 # flow/flow.mk), and writes the placed, unrouted 4_cts.odb and .sdc of the
 # variant, from which the flow's own routing, fill, report and GDS steps
 # make 6_final.* of the variant.
@@ -22,14 +22,14 @@
 #   moves beside it.
 # - data nets over the 150 ps transition limit: repair_design with a limit
 #   of 105 ps, which leaves room for the difference between the router's
-#   estimate and extraction. At 120 ps, the full reroute of partition ECO
+#   estimate and extraction. At 120 ps, the full reroute of partition repair
 #   run 5 left two pins at 150.9 and 154.9 ps at SS (an AO222x2 driving
 #   47 um of wire).
 # Hold and setup are then repaired at both corners on the extracted
 # parasitics of the routed database, the cells that were there keep their
 # places, and the level is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_source.odb 5_eco_source.sdc
+load_design 5_repair_source.odb 5_repair_source.sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(TRN_SDC)
@@ -161,7 +161,7 @@ foreach bterm [$block getBTerms] {
   if {$end eq "" || [[[$end getInst] getMaster] isBlock]} {
     continue
   }
-  # Only where ECO_SCAN_PORTS_FOLLOW is set: a partition's pins stay where
+  # Only where REPAIR_SCAN_PORTS_FOLLOW is set: a partition's pins stay where
   # its abstract and the top's floorplan have them, and the top's stitch
   # step has put its ports by the chains' ends since run 5
   # (SCAN_PORTS_FOLLOW, flow/common/scan_stitch.tcl). On top run 5 this
@@ -169,7 +169,7 @@ foreach bterm [$block getBTerms] {
   # left the pins where they were (move_edge_pin moved none) after taking
   # their buffers off, and three of its new buffers failed the placement
   # check (off the site grid).
-  if {![info exists ::env(ECO_SCAN_PORTS_FOLLOW)] || !$::env(ECO_SCAN_PORTS_FOLLOW)} {
+  if {![info exists ::env(REPAIR_SCAN_PORTS_FOLLOW)] || !$::env(REPAIR_SCAN_PORTS_FOLLOW)} {
     continue
   }
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -256,7 +256,7 @@ foreach bterm [$block getBTerms] {
 # A scan output's last buffer stands by the chain's end, in the logic
 # bands, up to 190 um from the port on the back edge, and the routed wire
 # alone gave the port 162 to 177 ps of transition at SS (limit 150;
-# runs/channel_signoff.rst, the first ECO run); the resizer leaves a wire
+# runs/channel_signoff.rst, the first repair run); the resizer leaves a wire
 # that ends on a port as it is. Such a port gets a chain of repeaters at
 # most 40 um apart, along the driver's row to the free column between the
 # SRAMs nearest the pin, up that column, and a last buffer beside the pin.
@@ -384,7 +384,7 @@ foreach net [$block getNets] {
 # put until the legalization below.
 global_connect
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_source.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_repair_source.spef
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -393,7 +393,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc eco_mean_arrival {pins} {
+proc repair_mean_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
@@ -402,11 +402,11 @@ proc eco_mean_arrival {pins} {
 }
 
 # REGISTER TREE BALANCE ON ROUTED PARASITICS
-# Where ECO_BALANCE_MASTER names the partition (the top), the top's register
+# Where REPAIR_BALANCE_MASTER names the partition (the top), the top's register
 # tree is brought to the partitions' register arrival (DR-1) once more, now
 # on the routed database's extracted parasitics: the partition clock pins'
 # mean arrival plus the partition's mean insertion (its slow view), plus
-# ECO_BALANCE_MARGIN, against the mean arrival at the top's registers, at
+# REPAIR_BALANCE_MARGIN, against the mean arrival at the top's registers, at
 # the slow corner, by buffer stages after the last stage that
 # flow/common/partition_clocks.tcl put ahead of the register tree. That step
 # balanced on placement parasitics; after routing the register tree came
@@ -417,15 +417,15 @@ proc eco_mean_arrival {pins} {
 # The margin is the early derate (5%) on the register tree's 500 to 550 ps
 # of insertion, which the input hold check takes at the launch side while
 # the partition's side is read through its view.
-if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""} {
+if {[info exists ::env(REPAIR_BALANCE_MASTER)] && $::env(REPAIR_BALANCE_MASTER) ne ""} {
   set partition_pins {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(ECO_BALANCE_MASTER)} {
+    if {[[$inst getMaster] getName] eq $::env(REPAIR_BALANCE_MASTER)} {
       lappend partition_pins [get_pins [$inst getName]/clk]
     }
   }
   if {[llength $partition_pins] == 0} {
-    utl::error FLW 952 "No instance of $::env(ECO_BALANCE_MASTER) to balance against"
+    utl::error FLW 952 "No instance of $::env(REPAIR_BALANCE_MASTER) to balance against"
   }
   set insertion_file $::env(CHANNEL_VIEWS)/trn_channel_insertion_slow.txt
   if {![file readable $insertion_file]} {
@@ -434,7 +434,7 @@ if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""}
   set fp [open $insertion_file]
   set insertion [string trim [read $fp]]
   close $fp
-  set balance_clock [get_clocks $::env(ECO_BALANCE_CLOCK)]
+  set balance_clock [get_clocks $::env(REPAIR_BALANCE_CLOCK)]
   set register_pins [all_registers -clock $balance_clock -edge_triggered -clock_pins]
   # The register tree's root: the output of the last stage ahead of it
   set last_stage -1
@@ -449,12 +449,12 @@ if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""}
   set last_inst [$block findInst partition_clock_register_delay_$last_stage]
   set stage_master [$last_inst getMaster]
   set stage_delay 22.0
-  set margin $::env(ECO_BALANCE_MARGIN)
-  set target [expr {[eco_mean_arrival $partition_pins] + $insertion + $margin}]
-  set registers [eco_mean_arrival $register_pins]
+  set margin $::env(REPAIR_BALANCE_MARGIN)
+  set target [expr {[repair_mean_arrival $partition_pins] + $insertion + $margin}]
+  set registers [repair_mean_arrival $register_pins]
   set miss [expr {$target - $registers}]
   utl::info FLW 955 [format "Routed: partition pins %.1f ps + insertion %.1f ps + margin %.1f ps, top registers %.1f ps: %+.1f ps" \
-    [eco_mean_arrival $partition_pins] $insertion $margin $registers $miss]
+    [repair_mean_arrival $partition_pins] $insertion $margin $registers $miss]
   set stages [expr {$miss > 0 ? int(round($miss / $stage_delay)) : 0}]
   if {$miss < -$stage_delay / 2} {
     utl::warn FLW 956 "The top's registers are later than the partitions' by [format %.1f [expr {-$miss}]] ps; no stage removed"
@@ -477,13 +477,13 @@ if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""}
     $inst setLocation $stage_x [expr {$stage_y + $i * [$stage_master getHeight]}]
     $inst setPlacementStatus PLACED
   }
-  set registers [eco_mean_arrival $register_pins]
+  set registers [repair_mean_arrival $register_pins]
   utl::info FLW 957 [format "%d stages added ahead of the register tree; top registers now %.1f ps (new wires not yet extracted): %+.1f ps" \
     $stages $registers [expr {$target - $registers}]]
 }
 
 # CLOCK NETS OVER THE SLEW TARGET
-# Where ECO_CLOCK_SLEW is set (the top), each clock net whose slowest sink
+# Where REPAIR_CLOCK_SLEW is set (the top), each clock net whose slowest sink
 # reads more than that many ps at the slow corner gets a stronger driver
 # (buffers up to BUFx12, a BUFx12 to BUFx16f, clock gates up to ICGx4) and
 # a rule of twice the width and spacing on M4 and above for the global
@@ -493,7 +493,7 @@ if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""}
 # 81.1 ps at TT (sign-off's limit 60 ps) at g_boundary[0].map_rdata[54],
 # on a BUFx8 net spanning 118 um whose sinks read 93.0 ps at SS: the tree
 # builder's upper levels drive 60 to 190 um of M4 and M5 (runs/top_routed.rst).
-if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
+if {[info exists ::env(REPAIR_CLOCK_SLEW)] && $::env(REPAIR_CLOCK_SLEW) ne ""} {
   set tech [[ord::get_db] getTech]
   set min_level [[$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]
   set max_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
@@ -503,8 +503,8 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
       lappend rules [$layer getName] *2
     }
   }
-  create_ndr -name eco_clock_wide -width $rules -spacing $rules
-  set wide_rule [$block findNonDefaultRule eco_clock_wide]
+  create_ndr -name clock_wide -width $rules -spacing $rules
+  set wide_rule [$block findNonDefaultRule clock_wide]
   set clock_nets 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -531,7 +531,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
         set worst_pin [$iterm getName]
       }
     }
-    if {$worst <= $::env(ECO_CLOCK_SLEW)} {
+    if {$worst <= $::env(REPAIR_CLOCK_SLEW)} {
       continue
     }
     set inst [$driver getInst]
@@ -552,7 +552,7 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
       [$net getName] $worst $worst_pin [$inst getName] $old $new]
     incr clock_nets
   }
-  utl::info FLW 959 "$clock_nets clock nets over $::env(ECO_CLOCK_SLEW) ps at the slow corner mended"
+  utl::info FLW 959 "$clock_nets clock nets over $::env(REPAIR_CLOCK_SLEW) ps at the slow corner mended"
 }
 
 # PARTITION OUTPUTS WITHOUT A DRIVER IN THEIR VIEW
@@ -561,10 +561,10 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) ne ""} {
 # its wire is left as placed: in top run 5, g_boundary[0].cfg_rdata[31]
 # read 523.4 ps at SS (runs/top_routed.rst). Where such a net's sinks read
 # over the repair limit, a buffer beside the partition's pin drives it.
-if {[info exists ::env(ECO_BALANCE_MASTER)] && $::env(ECO_BALANCE_MASTER) ne ""} {
+if {[info exists ::env(REPAIR_BALANCE_MASTER)] && $::env(REPAIR_BALANCE_MASTER) ne ""} {
   set pin_buffers 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(ECO_BALANCE_MASTER)} {
+    if {[[$inst getMaster] getName] ne $::env(REPAIR_BALANCE_MASTER)} {
       continue
     }
     foreach iterm [$inst getITerms] {
