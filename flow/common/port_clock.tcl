@@ -8,8 +8,8 @@
 # the band. A tap drives the registers of its span over a few um of wire,
 # so the registers' arrivals differ by the taps' loads alone. Delay stages
 # at the spine's root then bring the registers' mean arrival to
-# PORT_CLOCK_LEAD ps ahead of that of the other registers, which gives the
-# phy_rdata bits hold and the phy_wdata bits setup.
+# PORT_CLOCK_LEAD ps ahead of the middle of the other registers' means in
+# the two modes.
 global port_register_pins
 if {![info exists port_register_pins] || [llength $port_register_pins] == 0} {
   return
@@ -144,18 +144,56 @@ set port_names [dict create]
 foreach entry $port_register_pins {
   dict set port_names [string map {\\ ""} [lindex $entry 0]] 1
 }
+# A register is gated where its clock passes a clock gate on the way up
+# from its pin through buffers and inverters
+proc spine_gated {net} {
+  global spine_gated_nets
+  set name [$net getName]
+  if {[dict exists $spine_gated_nets $name]} {
+    return [dict get $spine_gated_nets $name]
+  }
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match ICG* $master]} {
+        set gated 1
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        set input [[[$iterm getInst] findITerm A] getNet]
+        set gated [expr {$input ne "NULL" && [spine_gated $input]}]
+      }
+    }
+  }
+  dict set spine_gated_nets $name $gated
+  return $gated
+}
+
+set ::spine_gated_nets [dict create]
 set clock_pins {}
 set other_pins {}
+set free_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
   set cell [get_cells -of_objects $pin]
   if {[dict exists $port_names [string map {\\ ""} [get_full_name $cell]]]} {
     lappend clock_pins $pin
   } elseif {[string match *DF* [get_property $cell ref_name]]} {
     lappend other_pins $pin
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && ![spine_gated $net]} {
+      lappend free_pins $pin
+    }
   }
 }
 set delay_masters [lmap name $::env(CLOCK_DELAY_CELLS) {[ord::get_db] findMaster $name}]
-set target [expr {[spine_mean $other_pins] - $::env(PORT_CLOCK_LEAD)}]
+# In shift mode the clock gates' test enable is 1, which passes no edge in
+# the timing model, so the mean that the band counts from is that of the
+# registers behind no gate; it read 17.7 ps after the func mean in flat
+# timing. The target lies midway between the two means.
+set func_mean [spine_mean $other_pins]
+set shift_mean [spine_mean $free_pins]
+set target [expr {($func_mean + $shift_mean) / 2 - $::env(PORT_CLOCK_LEAD)}]
+utl::info FLW 979 [format "Register means %.1f ps (%d registers) and %.1f ps (%d behind no clock gate)" \
+  $func_mean [llength $other_pins] $shift_mean [llength $free_pins]]
 set miss [expr {$target - [spine_mean $clock_pins]}]
 utl::info FLW 973 [format "Port registers %.1f ps before their target %.1f ps" $miss $target]
 if {$miss < -5.0} {

@@ -60,12 +60,13 @@ export HOLD_SLACK_MARGIN = 15
 # (flow/common/scan_restitch.tcl)
 export SCAN_RESTITCH = 1
 # The PHY port registers hang on a spine of their own, about 36 a tap,
-# 10 ps ahead of the other registers' mean (flow/common/port_clock.tcl),
-# and the SRAMs on a branch of their own, 80 ps ahead of it
-# (flow/common/sram_branch.tcl). Both are balanced by delay stages.
+# midway between the other registers' means in the two modes
+# (flow/common/port_clock.tcl), and the SRAMs on a branch of their own,
+# 80 ps ahead of the registers (flow/common/sram_branch.tcl). Both are
+# balanced by delay stages.
 export PORT_CLOCK_PORTS = phy_rdata* phy_wdata*
 export PORT_CLOCK_SINKS = 40
-export PORT_CLOCK_LEAD = 10
+export PORT_CLOCK_LEAD = 0
 export CLOCK_BRANCH_BUFFER = BUFx12_ASAP7_75t_SL
 export SRAM_CLOCK_LEAD = 80
 export SRAM_CLOCK_SPAN = 30
