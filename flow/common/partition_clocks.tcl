@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set um [$block getDbUnitsPerMicron]
 
-proc partition_clock_buffer {block master name input x y} {
+proc partition_clock_buffer {block master name input x y {orient R0} {status PLACED}} {
   # The net takes a suffix: a net named as an instance makes the written
   # Verilog declare one name twice
   set inst [odb::dbInst_create $block $master $name]
@@ -28,9 +28,32 @@ proc partition_clock_buffer {block master name input x y} {
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
+  $inst setOrient $orient
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
+  $inst setPlacementStatus $status
   return $net
+}
+
+# The site nearest x on the lowest row at or above y that has room there.
+# The rows right above the partitions end at their halo, in the channels
+# only.
+proc partition_clock_site {block master x y} {
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set at [expr {[$box xMin] + round(double($x - [$box xMin]) / $site) * $site}]
+    if {[$box yMin] < $y || $at < [$box xMin] || $at + [$master getWidth] > [$box xMax]} {
+      continue
+    }
+    if {$best eq "" || [$box yMin] < [lindex $best 1]} {
+      set best [list [expr {int($at)}] [$box yMin] [$row getOrient]]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 963 "No row at or above y [expr {$y / 1000.0}] um for the partition clock branches"
+  }
+  return $best
 }
 
 # One stage between a net and its loads, except those listed
@@ -100,15 +123,38 @@ set port_y [expr {min(max($port_y, [$core yMin]), [$core yMax] - [$buffer_master
 # port registers (DR-1) and phy_rdata hold into u_channel2 and u_channel3.
 # Every branch has the same stages over the same lengths: trunk, centre,
 # three repeaters, split (midway between two pins), leg, leaf.
+# The branches are built alike by construction. Every buffer sits on a
+# site of one of two rows, mirrored about the centre (MY on the left half),
+# and is FIRM, so that legalization moves the cells around it and not the
+# buffer. The run from the centre to each split takes the upper row and the
+# legs and leaves the lower one: on one row the run's repeaters fell on the
+# sites of the inner legs and leaves (x 272.7, 327.7, 547.6 and 602.5 um in
+# top base), and the legalizer moved leaf_1 up one row and repeat_left_2 up
+# two, but leaf_2 not at all. Their wires are held to M6 and M7
+# (flow/trn_top/pre_global_route.tcl).
 set segment [expr {55.0 * $um}]
 lassign [lindex $pins 0] x0 pin_y
 set x1 [lindex $pins 1 0]
 set x2 [lindex $pins 2 0]
 set x3 [lindex $pins 3 0]
-set tree_y [expr {$pin_y + int(1.5 * $um)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tree_y [lindex [partition_clock_site $block $buffer_master $x0 [expr {$pin_y + int(1.5 * $um)}]] 1]
+set run_y [expr {$tree_y + 4 * $row_height}]
 set left_x [expr {($x0 + $x1) / 2}]
 set right_x [expr {($x2 + $x3) / 2}]
 set centre_x [expr {($left_x + $right_x) / 2}]
+# A left-half buffer is the mirror image of its right-half twin: it ends
+# where the twin begins, flipped in x
+proc partition_clock_place {block master x y side} {
+  if {$side eq "left"} {
+    set x [expr {$x - [$master getWidth]}]
+  }
+  lassign [partition_clock_site $block $master $x $y] x y orient
+  if {$side eq "left"} {
+    set orient [dict get {R0 MY MX R180} $orient]
+  }
+  return [list $x $y $orient FIRM]
+}
 set trunk [partition_clock_buffer $block $buffer_master partition_clock_trunk $root $port_x $port_y]
 # The trunk's wire to the centre gets a repeater every 110 um; it is
 # common to all four branches
@@ -121,19 +167,22 @@ for {set i 1} {$i <= $trunk_repeaters} {incr i} {
     [expr {$port_x + ($centre_x - $port_x) * $fraction}] [expr {$port_y + ($tree_y - $port_y) * $fraction}]]
 }
 foreach side {left right} split_x [list $left_x $right_x] side_pins [list [lrange $pins 0 1] [lrange $pins 2 3]] {
-  set net [partition_clock_buffer $block $buffer_master partition_clock_centre_$side $feed $centre_x $tree_y]
+  set net [partition_clock_buffer $block $buffer_master partition_clock_centre_$side $feed \
+    {*}[partition_clock_place $block $buffer_master $centre_x $run_y $side]]
   set run_segments [expr {int(ceil(abs($split_x - $centre_x) / $segment))}]
   for {set k 1} {$k < $run_segments} {incr k} {
     set net [partition_clock_buffer $block $buffer_master partition_clock_repeat_${side}_$k $net \
-      [expr {$centre_x + ($split_x - $centre_x) * $k / double($run_segments)}] $tree_y]
+      {*}[partition_clock_place $block $buffer_master [expr {$centre_x + ($split_x - $centre_x) * $k / double($run_segments)}] $run_y $side]]
   }
-  set split [partition_clock_buffer $block $buffer_master partition_clock_split_$side $net $split_x $tree_y]
+  set split [partition_clock_buffer $block $buffer_master partition_clock_split_$side $net \
+    {*}[partition_clock_place $block $buffer_master $split_x $run_y $side]]
   foreach pin $side_pins {
     set pin_x [lindex $pin 0]
     set index [lsearch -exact $pins $pin]
     set leg [partition_clock_buffer $block $buffer_master partition_clock_leg_$index $split \
-      [expr {($split_x + $pin_x) / 2}] $tree_y]
-    set leaf [partition_clock_buffer $block $buffer_master partition_clock_leaf_$index $leg $pin_x $tree_y]
+      {*}[partition_clock_place $block $buffer_master [expr {($split_x + $pin_x) / 2}] $tree_y $side]]
+    set leaf [partition_clock_buffer $block $buffer_master partition_clock_leaf_$index $leg \
+      {*}[partition_clock_place $block $buffer_master $pin_x $tree_y $side]]
     [lindex $pin 2] connect $leaf
   }
 }

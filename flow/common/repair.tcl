@@ -401,6 +401,11 @@ proc repair_mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# PARTITION CLOCK PINS ON ROUTED PARASITICS
+if {[info exists ::env(REPAIR_BALANCE_MASTER)] && $::env(REPAIR_BALANCE_MASTER) ne ""} {
+  source flow/common/partition_clock_balance.tcl
+}
+
 # REGISTER TREE BALANCE ON ROUTED PARASITICS
 # Where REPAIR_BALANCE_MASTER names the partition (the top), the top's register
 # tree is brought to the partitions' register arrival (DR-1) once more, now

@@ -78,14 +78,17 @@ export CLOCK_SINK_RADIUS = 60
 export SKIP_REPORT_METRICS = 1
 
 # REPAIR ON THE ROUTED DATABASE (flow/common/repair.tcl)
-# The register tree is balanced once more against the partitions' register
-# arrival on the routed parasitics, with 25 ps for the early derate on its
-# insertion; clock nets whose sinks read over 55 ps at SS (sign-off's limit
-# is 60 ps at TT, which reads about 0.87 times SS on this tree) get a
-# stronger driver and a wide rule for the global route.
+# The partition clock pins are equalized by the threshold voltage of each
+# branch's leg and leaf, and the register tree is balanced once more against
+# the partitions' register arrival on the routed parasitics, with no margin:
+# flat timing takes every input's reference from a partition register, so
+# the 25 ps that the top's registers once stood later cost every top input
+# that much hold (runs/closure.rst). Clock nets whose sinks read over 55 ps
+# at SS (sign-off's limit is 60 ps at TT, which reads about 0.87 times SS on
+# this tree) get a stronger driver and a wide rule for the global route.
 export REPAIR_BALANCE_MASTER = trn_channel
 export REPAIR_BALANCE_CLOCK = clk
-export REPAIR_BALANCE_MARGIN = 25
+export REPAIR_BALANCE_MARGIN = 0
 export REPAIR_CLOCK_SLEW = 55
 
 # ROUTING LAYERS

@@ -117,3 +117,39 @@ set left_x [expr {$right_x - $gap - $sram_width}]
 set sram_y [expr {$core_top - $sram_height - 0.048}]
 place_macro -macro_name [[lindex $srams 0] getName] -location [list $left_x $sram_y] -orientation MY
 place_macro -macro_name [[lindex $srams 1] getName] -location [list $right_x $sram_y] -orientation R0
+
+# APPLY REGISTERS BY THE RESULT SRAMS
+# The registers of u_apply stand in a fence under the SRAMs' shared pin
+# channel, which they fill to 40% before scan replaces them with flops a
+# quarter larger. Unfenced, the placer put the word registers by the SRAMs'
+# outputs and the sequence registers 220 to 300 um away, near the settings
+# port's register, and the top's worst path (u_apply.record_index[0] to
+# u_apply.read_word[6]) crossed that distance twice: 458 ps of its 874 ps
+# at SS were wire and repeaters.
+set apply_registers {}
+set apply_area 0
+foreach inst [$block getInsts] {
+  if {[string match u_apply.* [$inst getName]]} {
+    lappend apply_registers $inst
+    incr apply_area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+}
+# The fence's edges lie on row and site boundaries: a register straddling
+# an edge fails the legalizer's region check
+set row [lindex [$block getRows] 0]
+set row_box [$row getBBox]
+set site_width [[$row getSite] getWidth]
+set site_height [[$row getSite] getHeight]
+set fence_height [expr {16 * $site_height}]
+set fence_width [expr {int(ceil(2.5 * $apply_area / $fence_height / $site_width)) * $site_width}]
+set channel_x [expr {[to_dbu [expr {($left_x + $sram_width + $right_x) / 2}]] - $fence_width / 2}]
+set fence_left [expr {[$row_box xMin] + ($channel_x - [$row_box xMin]) / $site_width * $site_width}]
+set fence_top [expr {[to_dbu [expr {$sram_y - 2.0}]]}]
+set fence_top [expr {[$row_box yMin] + ($fence_top - [$row_box yMin]) / $site_height * $site_height}]
+set fence [odb::dbRegion_create $block apply_registers]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence $fence_left [expr {$fence_top - $fence_height}] [expr {$fence_left + $fence_width}] $fence_top
+set group [odb::dbGroup_create $fence apply_registers]
+foreach inst $apply_registers {
+  $group addInst $inst
+}
