@@ -8,8 +8,8 @@
 # the band. A tap drives the registers of its span over a few um of wire,
 # so the registers' arrivals differ by the taps' loads alone. Delay stages
 # at the spine's root then bring the registers' mean arrival to
-# PORT_CLOCK_LEAD ps ahead of the middle of the other registers' means in
-# the two modes.
+# PORT_CLOCK_LEAD ps ahead of the point where they stand equally far from
+# the registers' means in the two modes.
 global port_register_pins
 if {![info exists port_register_pins] || [llength $port_register_pins] == 0} {
   return
@@ -187,11 +187,17 @@ foreach pin [get_pins -hierarchical */CLK] {
 set delay_masters [lmap name $::env(CLOCK_DELAY_CELLS) {[ord::get_db] findMaster $name}]
 # In shift mode the clock gates' test enable is 1, which passes no edge in
 # the timing model, so the mean that the band counts from is that of the
-# registers behind no gate; it read 17.7 ps after the func mean in flat
-# timing. The target lies midway between the two means.
+# registers behind no gate, the port registers among them. Each mode's mean
+# includes the port registers, so the target weighs the two means by the
+# other registers' share of each mode's registers, which puts the port
+# registers equally far from both.
 set func_mean [spine_mean $other_pins]
 set shift_mean [spine_mean $free_pins]
-set target [expr {($func_mean + $shift_mean) / 2 - $::env(PORT_CLOCK_LEAD)}]
+set ports [llength $clock_pins]
+set func_weight [expr {double([llength $other_pins]) / ([llength $other_pins] + $ports)}]
+set shift_weight [expr {double([llength $free_pins]) / ([llength $free_pins] + $ports)}]
+set target [expr {($func_weight * $func_mean + $shift_weight * $shift_mean) / ($func_weight + $shift_weight) \
+  - $::env(PORT_CLOCK_LEAD)}]
 utl::info FLW 979 [format "Register means %.1f ps (%d registers) and %.1f ps (%d behind no clock gate)" \
   $func_mean [llength $other_pins] $shift_mean [llength $free_pins]]
 set miss [expr {$target - [spine_mean $clock_pins]}]

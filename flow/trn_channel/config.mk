@@ -60,7 +60,7 @@ export HOLD_SLACK_MARGIN = 15
 # (flow/common/scan_restitch.tcl)
 export SCAN_RESTITCH = 1
 # The PHY port registers hang on a spine of their own, about 36 a tap,
-# midway between the other registers' means in the two modes
+# equally far from the registers' means in the two modes
 # (flow/common/port_clock.tcl), and the SRAMs on a branch of their own,
 # 80 ps ahead of the registers (flow/common/sram_branch.tcl). Both are
 # balanced by delay stages.
