@@ -252,3 +252,100 @@ the sign-off window, host duties); each is now settled in the specification.
      - FIFO storage to the reading domain bounded at one reading-clock
        period, like the pointers.
      - ``signoff run --early`` of ``trn_top`` (constrained, exceptions)
+
+Review of the routed layout and of the late change
+==================================================
+
+The signed-off layout of 26 December and the plan of the late change were
+reviewed against the same budgets. The R3 cases are the base's, and the ER
+cases those of the late change where the base must make room for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The layout is not reproducible: the thread count of each stage was
+       set on make's command line, and the clean build ran at 6, 8 or 14
+       threads, so settings read on one build missed on the next.
+     - High
+     - ``flow/flow.mk`` overrides ``FLOW_CORES`` to 8 for every stage.
+       The partition is built twice from synthesis through detailed route
+       at that count and the results compared.
+     - runs/closure.rst, repeat build
+   * - R3-2
+     - Closure rests on lists of instance pins, cells and coordinates read
+       on one build (the patch rounds of both levels).
+     - High
+     - Each class is mended in the stage that owns its cause: a 25 ps
+       window for the top's clock branch in the partition's ``phy_rdata``
+       hold repair, a spine for the PHY port registers, an SRAM clock
+       branch placed by rule, scan chains ordered by clock net after the
+       tree. The patch rounds are gone. The top's branches and its scan
+       inputs follow in the top's flow.
+     - runs/closure.rst, partition clock tree trials and build
+   * - R3-3
+     - The hold buffers leave the late change no room: 9.86% of the
+       partition's cell area (limit 10%), about 110 BUFx2 to spare.
+     - High
+     - The two large classes are mended at their cause: SRAM inputs (59%
+       of the partition's hold area) by an SRAM clock 80 ps ahead of the
+       registers, scan links (24%, and 70% at the top) by ordering the
+       chains by clock net. Hold repair after the partition's tree
+       inserted 1,721 buffers where it inserted 5,987.
+     - runs/closure.rst, where the hold buffers were, and trial 6
+   * - R3-4
+     - Margins are thin where the late change needs room: top setup
+       +4.9 ps, port skew 49.6 of 50 ps, port band 3.4 ps inside its edge,
+       partition clock slew 77.8 of 80 ps, flat hold +1.2 ps at SS.
+     - Medium
+     - The spine puts the port registers within about 5 ps of each other
+       and 10 ps ahead of the mean. The top's paths are read and mended in
+       the top's flow.
+     - open
+   * - R3-5
+     - The README shows two layout pictures of 3.0 and 1.7 MB and opens its
+       table with placement figures.
+     - Low
+     - One small picture of the top; final figures, each with its run.
+     - README
+   * - ER-1
+     - Hold buffers of base and ECO together must stay under 10%.
+     - High
+     - As R3-3.
+     - runs/closure.rst
+   * - ER-2
+     - The ECO's reroute moves setup (12.7 ps on an unedited top path) and
+       transition.
+     - Medium
+     - The ECO repairs setup with that margin and transition to about
+       84 ps.
+     - open
+   * - ER-3
+     - Hold is judged across the hierarchy: the partition's own view sees
+       none of the spread between its four copies.
+     - High
+     - The ECO's hold repair is driven from a flat session with all four
+       copies.
+     - open
+   * - ER-4
+     - The clock tree is frozen, but the base's repair stage destroys the
+       clock nets' wires with every other wire.
+     - Medium
+     - The ECO keeps every clock net's wires.
+     - open
+   * - R3-6
+     - Incremental detailed routes stopped on DRT-1231 at scan flop pins
+       (four of four recorded stops), cause unknown.
+     - Medium
+     - A kept wire split by the earlier route on a global-route cell line
+       inside its own pin loses its access points in the worker on the far
+       side of that line. Every kept net with such a split is routed again
+       from its access points; no placement rule can prevent it.
+     - partition first patch round, repeated incrementally with the rule:
+       0 violations after four passes (runs/closure.rst)

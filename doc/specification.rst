@@ -1055,15 +1055,51 @@ Clock tree
 ----------
 
 The partition clock pin is at the middle of its back edge. Inside the
-partition the tree builder's register tree clocks all flops and clock gates;
-the SRAM clock pins are taken off before it and hung on it afterwards, each
-through a buffer beside the SRAM, fed by a buffer of its own at the level of
-the tree buffer nearest the SRAM (``flow/common/sram_clocks.tcl`` and the
-ECO stage). The port registers must arrive within 50 ps of their mean. The
-front-band spine of the plan was not built. The routed partition missed the
-window by 7.4 ps at SS, with the map port registers behind a tree net that
-five SRAM clock buffers also loaded; the ECO stage gives those buffers a feed
-of their own, and has not yet been judged (``runs/channel_signoff.rst``).
+partition the tree builder's register tree clocks the flops and clock gates,
+and two branches of the flow's own clock script clock the rest
+(``flow/common/post_cts.tcl``). Both hang on a root buffer of their own on
+the clock port's net, and both are balanced after they are built, by delay
+stages whose cell is chosen for the least remaining miss.
+
+* The 1,152 PHY port registers (the registers behind ``phy_rdata`` and in
+  front of ``phy_wdata``, found through buffers and inverters from the
+  pins) hang on a spine along the front band: a trunk from below the SRAM
+  row to the middle of the band, then a binary tree of SLVT buffers along
+  the band down to 32 taps, each driving the about 36 registers of its
+  6.5 um of the band. The taps' registers differ only by the taps' loads,
+  about 5 ps at SS. The spine stands equally far from the registers' mean
+  arrival in both modes: in shift mode the timing model passes no edge
+  through a clock gate whose test enable is 1, so that mode's mean counts
+  only the registers behind no gate, the port registers among them, and it
+  read 25 ps later than the func mean in the partition.
+* The nine SRAMs hang on a branch that reaches each pair of SRAMs through
+  a side buffer below each half of the SRAM row and a feed buffer in the
+  pair's channel, with a repeater where a wire would pass 70 um. Each feed
+  is balanced to 80 ps ahead of the registers' mean at SS. The SRAM view
+  asks 50 ps of hold on its inputs (55 ps with its 10% derate), and the
+  write data leave registers on the register tree, so a lead of 80 ps
+  covers the hold time and the derate on the registers' clock path without
+  hold buffers. It costs the write paths 80 ps of their at least 270 ps of
+  setup slack at SS, and gives the read paths as much.
+
+Scan chains are stitched by placement before the tree exists, and are
+ordered again by clock net once it stands (``flow/common/scan_restitch.tcl``).
+A chain keeps its flops, its first flop and its last; the inner flops are
+grouped by the net that clocks them, so that only a link from one group to
+the next crosses the tree. A link between flops on one leaf buffer shares
+the whole clock path and needs no hold buffer.
+
+The top delivers the clock pin through a branch of about 400 ps at SS. A
+``phy_rdata`` bit launches from the top's reference register and is captured
+in the partition at the end of that branch, so the flat hold check takes
+5% off the one clock path and adds 5% to the other, where the partition's
+own check sees only its own insertion. On the routed layout, flat timing
+read ``phy_rdata`` hold 13 to 18 ps worse than the partition alone, after
+the top's port buffer had given back about 20 ps. The partition's flow
+constraints therefore repair ``phy_rdata`` hold against a minimum input
+delay lowered by a 25 ps window: 18 ps of derate, 4 ps for the four
+partition pins' skew, and the rest as margin. Sign-off keeps the 60 ps
+of the budget.
 
 At the top the partitions' clock pins are taken off before the tree is
 built, so that the tree builder does not balance them together with the
