@@ -69,6 +69,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 REPAIR_VARIANT = repair
 results_of = build/$(1)/results/asap7/$(1)/$(2)
 logs_of = build/$(1)/logs/asap7/$(1)/$(2)
+reports_of = build/$(1)/reports/asap7/$(1)/$(2)
 CHANNEL_REPAIR_GDS = $(call results_of,trn_channel,$(REPAIR_VARIANT))/6_final.gds
 
 define repair_targets
@@ -183,6 +184,12 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: pictures
 pictures: build/flow/trn_channel_placed.png build/flow/trn_top_placed.png
+
+# The README's picture: the flow's image of the top's last layout, with its
+# partitions, at 800 pixels
+runs/trn_top.png: FORCE
+	PICTURE_SOURCE=$(call reports_of,trn_top,$(REPAIR_VARIANT))/final_all.webp.png PICTURE_PNG=$@ \
+	  klayout -zz -r flow/common/picture_scale.py
 
 build/flow/%_placed.png: FORCE
 	mkdir -p build/flow

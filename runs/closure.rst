@@ -221,3 +221,35 @@ stood 47.9 ps after the top's mean. The patch rounds are gone, and the
 repair stage mends clock slew with stronger drivers, which add no depth.
 
 Not yet run: the top built through routing with these changes.
+
+Top clock tree with the new scripts
+===================================
+
+We built the top from synthesis through its clock tree step at 4 threads
+with this commit's scripts and the signed-off partition's views (variant
+``patch3`` of 26 December), in a scratch build, and read the result in
+``openroad`` as for the partition. Legalization placed every register in
+the ``u_apply`` fence (0 cells in wrong regions).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (after the tree step, placement parasitics, SS)
+     - Base of 26 December
+     - These scripts
+   * - Partition clock pins
+     - 463.6 to 468.0 ps (4.4 ps)
+     - 463.6 to 465.0 ps (1.4 ps)
+   * - Links between clock nets in the top's chains
+     - 3,498
+     - 503 (8 buffers left without a load removed)
+   * - Hold endpoints, buffers inserted after the tree
+     - 2,769, 3,881
+     - 768, 720
+
+In this reading both results show setup misses that the flow's view alone
+holds: the partitions' ``scan_en`` inputs (-105.7 and -142.6 ps), which
+sign-off holds by case analysis, and clock gate enables of the management
+FIFO on ``mgmt_clk`` (-31.2 and -64.8 ps) and of ``u_results`` (-18.0 ps in
+the new one), which the global-route and repair steps have still to mend.
+We have not yet taken the top further with these scripts.
