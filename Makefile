@@ -43,6 +43,7 @@ mutants-channel:
 -include scripts/checks.mk
 -include scripts/formal.mk
 -include scripts/sims.mk
+-include eco/eco.mk
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed partition, and constraints of the
@@ -65,18 +66,22 @@ ci-flow: flow-ci
 
 # SIGN-OFF
 # Both levels to GDS and through their repair stage, the partition's views
-# for the top, the sign-off command on each level, then the project's own
-# checks. Every step runs, and the target fails if any of them fails.
+# for the top, the late-change ECO of both levels, the sign-off command on
+# each level and revision, then the project's own checks on both revisions.
+# Every step runs, and the target fails if any of them fails.
 .PHONY: signoff implement signoff-runs project-checks
 
 implement:
 	$(MAKE) implement-levels
+	$(MAKE) eco
 	python3 scripts/input_stamps.py save
 
 signoff-runs:
 	status=0; \
 	$(SIGNOFF) run signoff/trn_channel.toml -j $(JOBS) --out build/signoff/trn_channel || status=1; \
 	$(SIGNOFF) run signoff/trn_top.toml -j $(JOBS) --out build/signoff/trn_top || status=1; \
+	$(SIGNOFF) run signoff/trn_channel_eco.toml -j $(JOBS) --out build/signoff/trn_channel_eco || status=1; \
+	$(SIGNOFF) run signoff/trn_top_eco.toml -j $(JOBS) --out build/signoff/trn_top_eco || status=1; \
 	exit $$status
 
 project-checks:
@@ -84,7 +89,14 @@ project-checks:
 	for check in check-flat-timing check-layout check-clock-slew check-scan-shift check-xprop check-gray check-mutant-proofs; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
+	for check in check-flat-timing check-layout check-clock-slew; do \
+	  $(MAKE) $$check $(ECO_CHECKS) || { echo "make signoff: $$check of the ECO revision failed"; status=1; }; \
+	done; \
 	exit $$status
+
+# The project's checks on the ECO revision, with the ECO's constraints
+ECO_CHECKS = CHECKS_TOP_FINAL=eco CHECKS_CHANNEL_FINAL=eco CHECKS_SDC_DIR=eco/constraints/trn_top \
+  CHECKS_DIR=build/checks_sta_eco
 
 signoff: implement
 	status=0; \

@@ -1,0 +1,7 @@
+source constraints/trn_top/func.sdc
+
+# LATE CHANGE
+# Hold uncertainty and the data transition limit of the ECO revision; the
+# clock path limit of 80 ps stands
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 100 [current_design]
