@@ -323,22 +323,26 @@ cases those of the late change where the base must make room for it.
      - The ECO's reroute moves setup (12.7 ps on an unedited top path) and
        transition.
      - Medium
-     - The ECO repairs setup with that margin and transition to about
-       84 ps.
-     - open
+     - The ECO repairs setup with a 13 ps margin and transition to 84 ps.
+     - runs/late_eco.rst, dry run on the base of 071e327 (before
+       routing: 660 pins over 100 ps to 0, setup +46.3 ps kept); not yet
+       signed off
    * - ER-3
      - Hold is judged across the hierarchy: the partition's own view sees
        none of the spread between its four copies.
      - High
      - The ECO's hold repair is driven from a flat session with all four
-       copies.
-     - open
+       copies (``eco/flat_hold.tcl``); the partition is repaired once, in
+       its worst copy's context.
+     - runs/late_eco.rst, dry run: flat hold -3.6 and -5.1 ps to +5.2 and
+       +5.0 ps at SS and FF before routing; not yet signed off
    * - ER-4
      - The clock tree is frozen, but the base's repair stage destroys the
        clock nets' wires with every other wire.
      - Medium
-     - The ECO keeps every clock net's wires.
-     - open
+     - The ECO keeps every clock net's wires and cells, and stops if a
+       clock net would lose its wires.
+     - runs/late_eco.rst, dry run: 915 clock nets and 914 tree cells kept
    * - R3-6
      - Incremental detailed routes stopped on DRT-1231 at scan flop pins
        (four of four recorded stops), cause unknown.

@@ -396,3 +396,47 @@ without fill or taps, SRAMs aside.
      - 202,500 die
      - n/a
      - clean_signoff.rst
+   * - partition clock tree trials 1 to 6 (spine, SRAM branch, scan chains by clock net), 4 threads, from the placed database of 071e327
+     - trn_channel
+     - clock tree (scratch)
+     - no setup violation
+     - 0
+     - 869 hold endpoints, 1,721 buffers (5,987 before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst
+   * - partition base, scripts of 867eb13, twice at 8 threads (repeat)
+     - trn_channel
+     - clock tree, both builds; detailed route, one build
+     - no setup violation after the tree
+     - 0
+     - 870 hold endpoints, 1,946 buffers, both builds
+     - n/a
+     - see closure.rst
+     - n/a
+     - identical databases through the tree
+     - closure.rst
+   * - top clock tree with the new scripts, 4 threads, partition views of 071e327
+     - trn_top
+     - clock tree (scratch)
+     - -142.6 (flow's view, partition scan_en held by case analysis in sign-off)
+     - n/a
+     - 768 hold endpoints, 720 buffers (3,881 before)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure.rst
+   * - late-change ECO, partition, dry run on the base of 071e327, 4 threads
+     - trn_channel
+     - routed (scratch)
+     - +46.3 (before routing)
+     - 0
+     - flat +5.2 SS, +5.0 FF with 10 ps (before routing)
+     - n/a
+     - 0 (router)
+     - 1,876 cells added, 116 moved
+     - n/a
+     - late_eco.rst
