@@ -43,13 +43,16 @@ Hand-off
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints of the modes ``func`` and ``shift``, written out flat
 
-The views of the top come from its routed variant ``final``. This is the
-database of the third patch round (variant ``patch3``), finished again with
-the last views and layout of the partition. The views of the partition come
-from its variant ``patch3``, the third patch round on its ECO result, and
-its abstract and models are the views that the top is built with. These are
-the variants that ``make signoff`` judges. The slow corner is SS at 0.63 V
-and 100 C.
+The views of each level come from its routed repair result (variant
+``repair``), its last layout; the partition's abstract and models are the
+views that the top is built with. These are the variants that ``make
+signoff`` judges. The ECO revision (variant ``eco``, eco/eco.mk) has views
+of its own, written the same way. The figures in this note are those of
+the layout that the scripts of commit 071e327 built, whose partition ended
+on its third patch round (``patch3``) and whose top on that round finished
+again with the partition's last views (``final``); the scripts of this
+commit replace those rounds and have not yet built a top. The slow corner
+is SS at 0.63 V and 100 C.
 
 The timing models are written with the clock trees propagated on the
 extracted parasitics, so their arcs count from the clock pins. ``scan_en``
@@ -451,8 +454,9 @@ checkout passes at both levels and ``signoff/pending`` is empty. The README
 table gives the current state. The points that concern integration are
 these:
 
-* The hand-off variants ``patch3`` and ``final`` were built by the steps
-  of ``make signoff`` in a fresh clone (runs/clean_signoff.rst). The
+* The variants ``patch3`` and ``final`` of commit 071e327 were built by the
+  steps of that commit's ``make signoff`` in a fresh clone
+  (runs/clean_signoff.rst). The
   partition's whole sign-off run passes, and so do the project's checks
   (runs/project_checks.rst, run 11). The top's whole run passed every
   design group and failed ``record``, whose file held the earlier

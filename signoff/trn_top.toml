@@ -1,15 +1,13 @@
 include = "signoff/trn_top.limits.toml"
 design = "designs/trn_top.json"
 
-# The routed layout is the third patch round's database (variant patch3),
-# finished again with the partition's third patch round (variant final);
-# -D variant=patch3 with -D channel_variant=eco -D channel_views=base
-# judges it with the partition's ECO result, -D variant=eco the top's ECO
-# stage, -D variant=base the layout before it
+# The routed layout is the repair stage's result (variant repair), with the
+# partition's repair result and the views that the top was built with;
+# -D variant=base judges the layout before the repair stage
 [vars]
-variant = "final"
-channel_variant = "patch3"
-channel_views = "patch3"
+variant = "repair"
+channel_variant = "repair"
+channel_views = "base"
 
 [files]
 synth = "build/trn_top/results/asap7/trn_top/base/1_2_yosys.v"
