@@ -15,11 +15,12 @@ scripts of commit 071e327 (runs/clean_signoff.rst).
 
 ## Status
 
-The layout signed off so far is that build of commit 071e327, whose
-closure took three patch rounds a level with settings read on that one
-build. Its partition is **SIGNOFF PASS** in a whole run on 27 December,
-with the outline goals that the limits now carry. The top's whole run of 27 December on the same layout was stopped by the
-out-of-memory killer during its DRC, beside two detailed routes of 17 GB;
+The last complete layout is that build of commit 071e327, whose closure
+took three patch rounds a level with settings read on that one build. Its
+partition is **SIGNOFF PASS** in a whole run on 27 December, with the
+outline goals that the limits now carry. The top's whole run of 27
+December on the same layout was stopped by the out-of-memory killer during
+its DRC, beside two detailed routes of 17 GB;
 its run of 26 December passed all 28 design groups and failed `record`
 alone, on a figure since renewed. The top is therefore not yet signed off.
 
@@ -44,8 +45,8 @@ The ECO to the raised hold and transition limits (10 ps hold uncertainty,
 `make signoff` now builds and signs off the ECO revision of both levels. It
 has run once, as a dry run on the partition of commit 071e327: 660 pins
 over 100 ps and flat hold of -3.6 and -5.1 ps at SS and FF were repaired
-with 1,876 cells added and 116 moved (0.28%), and it routed to 0
-violations. It is not signed off, and the top's ECO has not run.
+before routing with 1,876 cells added and 116 moved (0.28%), and it routed
+to 0 violations. It is not signed off, and the top's ECO has not run.
 
 ## Targets and results
 
