@@ -418,7 +418,7 @@ Whole runs of 27 December
 With the outline goals that the limits now carry (``die_area_um2`` at most
 22,050 um2 for the partition and 202,500 um2 for the top), we ran both
 levels' whole sign-off again on this layout. The partition's run
-(``signoff run signoff/trn_channel.toml -j 3``, 03:14 to about 04:30) is
+(``signoff run signoff/trn_channel.toml -j 3``, 03:14 to 04:19) is
 SIGNOFF PASS, 29 groups passed (setup +45.4 ps, hold +5.6 ps, 67.4 mW, die
 22,050 um2). The top's run (``-j 5``, from 03:15) passed its groups up to
 coverage, and then the kernel's out-of-memory killer stopped its DRC step
