@@ -253,3 +253,45 @@ sign-off holds by case analysis, and clock gate enables of the management
 FIFO on ``mgmt_clk`` (-31.2 and -64.8 ps) and of ``u_results`` (-18.0 ps in
 the new one), which the global-route and repair steps have still to mend.
 We have not yet taken the top further with these scripts.
+
+Repeat build
+============
+
+We built the partition twice from synthesis with the scripts of commit
+867eb13, at the pinned 8 threads, in two fresh clones of the repository
+side by side (``build`` of each a folder of its own), on a machine that
+also ran other work. Each stage's database is byte for byte the same in
+both builds through global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - SHA-1 (first 12), both builds
+   * - ``1_2_yosys.v``
+     - d9ad7b5cc124
+   * - ``2_floorplan.odb``
+     - a3b693e5cb57
+   * - ``3_place.odb``
+     - 576b61d03c45
+   * - ``4_cts.odb``
+     - f8b24a259241
+   * - ``5_1_grt.odb``
+     - 5099c11eb328
+
+Synthesis, floorplan and placement also equal those of the signed-off
+layout's build, which ran at another thread count. The detailed route
+started in one build at 06:11 and in the other, held back for memory
+(17 GB each), at 07:15. Its progress lines (violations at each tenth of
+each iteration) are the same in both as far as the second build had come
+by 08:40: 13,098, then 10,038, then 7,508 violations in the first
+iteration. The first build's route went from 13,098 to 2,556, 1,983, 78,
+10, 9, 9 and then 1 violation in each later iteration, and was still
+running at the 25th at 08:40. Its clock tree step took 9 min and its
+global placement 26 min on the loaded machine.
+
+At the tree step the port registers' spine was balanced to 311.2 ps, the
+weighted target between the func mean of the other registers (307.9 ps,
+4,047 registers) and the mean of those behind no clock gate (333.4 ps,
+151), one delay stage ahead of its root; the SRAM feeds took 4 delay
+stages in all, and hold repair inserted 1,946 buffers for 870 endpoints.
