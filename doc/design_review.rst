@@ -277,7 +277,8 @@ cases those of the late change where the base must make room for it.
      - ``flow/flow.mk`` overrides ``FLOW_CORES`` to 8 for every stage.
        The partition is built twice from synthesis through detailed route
        at that count and the results compared.
-     - runs/closure.rst, repeat build
+     - runs/closure.rst, repeat build: identical through global routing,
+       detailed route not yet finished
    * - R3-2
      - Closure rests on lists of instance pins, cells and coordinates read
        on one build (the patch rounds of both levels).

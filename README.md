@@ -35,8 +35,10 @@ result SRAMs. The patch rounds are gone: each level ends with one repair
 stage on its routed database. Hold repair after the partition's tree now
 inserts 1,946 buffers where it inserted 5,987, and the top's 720 where it
 inserted 3,881. The new partition has been built twice from synthesis
-through the tree, at 8 threads, with identical databases at every stage;
-one build's detailed route is running and the other's waits. The new top has been built through its tree only. A
+at 8 threads: the databases are byte for byte the same through global
+routing, and the detailed routes' progress is the same as far as the
+second has come. The first route was still running at one violation when
+this was written. The new top has been built through its tree only. A
 layout of these scripts has not yet been signed off, so `make signoff` at
 this commit is not yet known to pass.
 
@@ -74,7 +76,7 @@ of runs and a record of each.
 | Flat timing, port-register band | +-30 ps of the mean | setup +4.9 ps, hold +1.2 ps at SS and +1.7 ps at FF; port registers -8.8 to +26.2 ps (func), -26.6 to +8.5 ps (shift) on 071e327. The new spine puts the partition's port registers within 5 ps of each other, between the modes' means | runs/project_checks.rst, run 11; runs/closure.rst |
 | Top port skew | 50 ps | 49.6 ps (071e327) | sign-off `slack` group |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk | flow scan_chains.rpt |
-| Repeat build | the same layout at the pinned thread count | partition from synthesis through the tree: identical databases (new scripts, two builds at 8 threads); detailed route not yet compared | runs/closure.rst |
+| Repeat build | the same layout at the pinned thread count | partition from synthesis through global routing: identical databases (new scripts, two builds at 8 threads); detailed route the same as far as compared, not finished | runs/closure.rst |
 | `make signoff` from a clean checkout | one run passes at both levels | not yet with this commit's scripts | runs/closure.rst |
 
 What is open stands in `signoff/pending` with its figure.
