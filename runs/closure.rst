@@ -286,9 +286,15 @@ started in one build at 06:11 and in the other, held back for memory
 each iteration) are the same in both as far as the second build had come
 by 08:40: 13,098, then 10,038, then 7,508 violations in the first
 iteration. The first build's route went from 13,098 to 2,556, 1,983, 78,
-10, 9, 9 and then 1 violation in each later iteration, and was still
-running at the 25th at 08:40. Its clock tree step took 9 min and its
-global placement 26 min on the loaded machine.
+10, 9, 9 and then 1 violation in each later iteration, and ended at 08:46
+after 2 h 34 min (19.1 GB) with that one violation left: M3 spacing between
+the signal net ``_08881_`` and SRAM ``g_group[4]`` at (102.28, 61.62) um,
+at the SRAM's lower edge. The repair stage routes every signal net again,
+so this violation is judged on its result. The route is 274,912 um long
+with 368,621 vias (279,662 um on the signed-off layout's base). The
+flow's report counts 5,858 timing repair buffers of 477.2 um2, against
+10,101 of 785.3 um2 on the signed-off layout's base. Its clock tree step
+took 9 min and its global placement 26 min on the loaded machine.
 
 At the tree step the port registers' spine was balanced to 311.2 ps, the
 weighted target between the func mean of the other registers (307.9 ps,

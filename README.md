@@ -37,8 +37,9 @@ inserts 1,946 buffers where it inserted 5,987, and the top's 720 where it
 inserted 3,881. The new partition has been built twice from synthesis
 at 8 threads: the databases are byte for byte the same through global
 routing, and the detailed routes' progress is the same as far as the
-second has come. The first route was still running at one violation when
-this was written. The new top has been built through its tree only. A
+second has come. The first build's route ended with one spacing
+violation at an SRAM edge, which its repair stage is to route again, and
+it carries 5,858 timing repair buffers where the earlier base had 10,101. The new top has been built through its tree only. A
 layout of these scripts has not yet been signed off, so `make signoff` at
 this commit is not yet known to pass.
 
