@@ -17,10 +17,23 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4*
 # quarters of the placement's time and changes none of what the CI checks
 # look at. CI runs make with FLOW_VARIANT=ci VIEW_SOURCE=3_3_place_gp.
 CHANNEL_VIEWS = $(CURDIR)/build/trn_channel/views/$(FLOW_VARIANT)
+# The top's base stages are built with the views of the partition's base
+# layout (views/early), so that the top is placed, clocked and routed while
+# the partition's repair stage runs; the top's repair stage, its sign-off,
+# checks and hand-off read the views of the partition's repair result
+# (CHANNEL_VIEWS). The abstract blocks whole layers and the repair stage
+# keeps the partition's pins, so both views have the same abstract, and the
+# top's repair stage balances its clock to the final views' insertion
+# (flow/common/repair.tcl). This takes the partition's repair, about three
+# hours with its detailed route, off the chain's critical path.
+CHANNEL_EARLY_VIEWS = $(CURDIR)/build/trn_channel/views/early
+CHANNEL_BASE_GDS = $(CURDIR)/build/trn_channel/results/asap7/trn_channel/$(FLOW_VARIANT)/6_final.gds
+early_views = $(and $(filter trn_top,$(1)),$(filter base,$(FLOW_VARIANT)))
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 orfs_args = DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-  CHANNEL_VIEWS=$(CHANNEL_VIEWS) $(if $(filter ci,$(FLOW_VARIANT)),GPL_TIMING_DRIVEN=0)
+  CHANNEL_VIEWS=$(if $(call early_views,$(1)),$(CHANNEL_EARLY_VIEWS) CHANNEL_GDS=$(CHANNEL_BASE_GDS),$(CHANNEL_VIEWS)) \
+  $(if $(filter ci,$(FLOW_VARIANT)),GPL_TIMING_DRIVEN=0)
 results = build/$(1)/results/asap7/$(1)/$(FLOW_VARIANT)
 logs = build/$(1)/logs/asap7/$(1)/$(FLOW_VARIANT)
 reports = build/$(1)/reports/asap7/$(1)/$(FLOW_VARIANT)
@@ -84,15 +97,17 @@ $$(call results_of,$(1),$$(REPAIR_VARIANT))/6_final.gds: $$(call results,$(1))/6
 	cp $$(call results,$(1))/6_final.sdc $$(call results_of,$(1),$$(REPAIR_VARIANT))/5_repair_source.sdc
 	cp $$(call results,$(1))/6_final.spef $$(call results_of,$(1),$$(REPAIR_VARIANT))/5_repair_source.spef
 	rm -f $$(call results_of,$(1),$$(REPAIR_VARIANT))/4_cts.odb
-	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(REPAIR_VARIANT) RUN_SCRIPT=flow/common/repair.tcl \
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(REPAIR_VARIANT) $(3) RUN_SCRIPT=flow/common/repair.tcl \
 	  RUN_LOG_NAME_STEM=6_0_repair run
 	test -s $$(call results_of,$(1),$$(REPAIR_VARIANT))/4_cts.odb
-	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(REPAIR_VARIANT) \
+	$$(ORFS) $$(call orfs_args,$(1)) FLOW_VARIANT=$$(REPAIR_VARIANT) $(3) \
 	  do-route do-finish do-gds
 	test -s $$@
 endef
 $(eval $(call repair_targets,trn_channel))
-$(eval $(call repair_targets,trn_top,$(CHANNEL_REPAIR_GDS)))
+# The top's repair stage reads the views of the partition's repair result
+# and merges its layout
+$(eval $(call repair_targets,trn_top,$(CHANNEL_REPAIR_GDS) $(CHANNEL_VIEWS)/trn_channel.lef,CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_GDS=$(CURDIR)/$(CHANNEL_REPAIR_GDS)))
 
 # PARTITION VIEWS
 # Abstract LEF and one Liberty model a corner, from the partition's repair
@@ -123,12 +138,33 @@ $(CHANNEL_VIEWS)/trn_channel.lef: $(call results_of,trn_channel,$(VIEW_VARIANT))
 	test -s $(CHANNEL_VIEWS)/trn_channel_typical.lib
 	test -s $@
 
-trn_top-synth trn_top-floorplan trn_top-gp trn_top-place: trn_channel-views
+# Views of the partition's base layout, for the top's base stages
+.PHONY: trn_channel-early-views
+trn_channel-early-views:
+	$(MAKE) -f flow/flow.mk trn_channel-orfs-finish
+	$(MAKE) -f flow/flow.mk $(CHANNEL_EARLY_VIEWS)/trn_channel.lef
+
+$(CHANNEL_EARLY_VIEWS)/trn_channel.lef: $(call results,trn_channel)/6_final.odb flow/trn_channel/views.tcl
+	for corner in slow fast typical; do \
+	  $(ORFS) $(call orfs_args,trn_channel) CORNERS=$$corner VIEW_SOURCE=6_final \
+	    CHANNEL_VIEWS=$(CHANNEL_EARLY_VIEWS) RUN_SCRIPT=flow/trn_channel/views.tcl \
+	    RUN_LOG_NAME_STEM=early_views_$$corner run || exit 1; \
+	done
+	test -s $(CHANNEL_EARLY_VIEWS)/trn_channel_slow.lib
+	test -s $(CHANNEL_EARLY_VIEWS)/trn_channel_fast.lib
+	test -s $(CHANNEL_EARLY_VIEWS)/trn_channel_typical.lib
+	test -s $@
+
+TOP_VIEWS_TARGET = $(if $(filter base,$(FLOW_VARIANT)),trn_channel-early-views,trn_channel-views)
+trn_top-synth trn_top-floorplan trn_top-gp trn_top-place: $(TOP_VIEWS_TARGET)
 
 # TOP LAYOUT
-# The top's repair result, with the partition's layout in its GDS
+# The partition's repair stage and views, and the top's base stages, run
+# side by side; the top's repair stage follows both. The top's repair
+# result has the partition's layout in its GDS.
 .PHONY: implement-levels
-implement-levels: trn_channel-views
+implement-levels: trn_channel-early-views
+	$(MAKE) -f flow/flow.mk -j2 trn_channel-views trn_top-orfs-finish
 	$(MAKE) -f flow/flow.mk trn_top-repair
 
 # HAND-OFF
