@@ -89,14 +89,20 @@ project-checks:
 	for check in check-flat-timing check-layout check-clock-slew check-scan-shift check-xprop check-gray check-mutant-proofs; do \
 	  $(MAKE) $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \
-	for check in check-flat-timing check-layout check-clock-slew; do \
+	for check in check-flat-timing check-layout check-clock-slew check-transition; do \
 	  $(MAKE) $$check $(ECO_CHECKS) || { echo "make signoff: $$check of the ECO revision failed"; status=1; }; \
+	done; \
+	for check in check-scan-shift check-xprop-gate; do \
+	  $(MAKE) $$check $(ECO_SIMS) || { echo "make signoff: $$check of the ECO revision failed"; status=1; }; \
 	done; \
 	exit $$status
 
 # The project's checks on the ECO revision, with the ECO's constraints
 ECO_CHECKS = CHECKS_TOP_FINAL=eco CHECKS_CHANNEL_FINAL=eco CHECKS_SDC_DIR=eco/constraints/trn_top \
   CHECKS_DIR=build/checks_sta_eco
+# Scan shift through the ECO's routed netlists, and the four-state reset
+# check on them in place of the synthesized ones
+ECO_SIMS = SIM_TOP_FINAL=eco SIM_CHANNEL_FINAL=eco XCHECK_STAGE=6_final SIMS=build/checks_sim_eco
 
 signoff: implement
 	status=0; \

@@ -76,13 +76,13 @@ status=0; \
 for pid in $$pids; do wait $$pid || status=1; done; \
 for mode in $(CHECKS_MODES); do \
   for corner in $(CHECKS_CORNERS); do \
-    grep -E '^(PASS|FAIL|note|flat_timing|clock_slew|Error)' $(2)/$${mode}_$$corner.log || { echo "FAIL: $$mode $$corner gave no result"; status=1; }; \
+    grep -E '^(PASS|FAIL|note|flat_timing|clock_slew|transition|Error)' $(2)/$${mode}_$$corner.log || { echo "FAIL: $$mode $$corner gave no result"; status=1; }; \
   done; \
 done; \
 exit $$status
 endef
 
-.PHONY: checks check-flat-timing check-clock-slew check-layout
+.PHONY: checks check-flat-timing check-clock-slew check-layout check-transition
 checks: check-flat-timing check-clock-slew check-layout
 
 check-flat-timing: $(CHECKS_PLACED_VIEWS)
@@ -90,6 +90,11 @@ check-flat-timing: $(CHECKS_PLACED_VIEWS)
 
 check-clock-slew: $(CHECKS_PLACED_VIEWS)
 	@$(call checks_sta_runs,scripts/clock_slew.tcl,$(CHECKS_DIR)/clock_slew,$(CHECKS_STAGE),$(CHECKS_SDC_DIR))
+
+# The late change's 100 ps transition, which the sign-off limits keep at
+# 150 ps; run on the ECO revision
+check-transition: $(CHECKS_PLACED_VIEWS)
+	@$(call checks_sta_runs,scripts/transition.tcl,$(CHECKS_DIR)/transition,$(CHECKS_STAGE),$(CHECKS_SDC_DIR))
 
 check-layout:
 	@mkdir -p $(CHECKS_DIR)/layout
@@ -147,8 +152,8 @@ checks_placed_views = CHECKS_TOP_NETLIST=$(CHECKS_SELFTEST)/placed/trn_top.v \
   CHECKS_CHANNEL_NETLIST=$(CHECKS_SELFTEST)/placed/trn_channel.v \
   CHECKS_TOP_SPEF=$(CHECKS_SELFTEST)/placed/trn_top.spef CHECKS_CHANNEL_SPEF=$(CHECKS_SELFTEST)/placed/trn_channel.spef
 
-.PHONY: checks-selftest check-flat-timing-selftest check-clock-slew-selftest check-layout-selftest
-checks-selftest: check-flat-timing-selftest check-clock-slew-selftest check-layout-selftest
+.PHONY: checks-selftest check-flat-timing-selftest check-clock-slew-selftest check-layout-selftest check-transition-selftest
+checks-selftest: check-flat-timing-selftest check-clock-slew-selftest check-layout-selftest check-transition-selftest
 
 check-flat-timing-selftest:
 	mkdir -p $(CHECKS_SELFTEST)/sdc
@@ -200,3 +205,15 @@ check-layout-selftest:
 	grep "^FAIL: SLVT cells" $(CHECKS_SELFTEST)/layout_doctored.log
 	grep "^FAIL: partition utilization" $(CHECKS_SELFTEST)/layout_doctored.log
 	grep "^FAIL: channel u_channel0 to u_channel1" $(CHECKS_SELFTEST)/layout_doctored.log
+
+# The synthesized netlists drive reset and scan enable, each to thousands of
+# flops, from one cell
+check-transition-selftest:
+	mkdir -p $(CHECKS_SELFTEST)
+	! $(checks_make) check-transition $(checks_synth) CHECKS_STAGE=final CHECKS_DIR=$(CHECKS_SELFTEST)/no_spef \
+	  CHECKS_TOP_SPEF=$(CHECKS_SELFTEST)/missing.spef CHECKS_CHANNEL_SPEF=$(CHECKS_SELFTEST)/missing.spef \
+	  > $(CHECKS_SELFTEST)/transition_no_spef.log
+	grep "^FAIL: top SPEF .* is missing" $(CHECKS_SELFTEST)/transition_no_spef.log
+	! $(checks_make) check-transition $(checks_synth) CHECKS_STAGE=synth CHECKS_DIR=$(CHECKS_SELFTEST)/unbuffered \
+	  > $(CHECKS_SELFTEST)/transition_unbuffered.log
+	grep "^FAIL: worst transition .* signal and .* over (limit 100 ps)" $(CHECKS_SELFTEST)/transition_unbuffered.log
