@@ -106,3 +106,50 @@ hand.
 Not run: sign-off of the partition's ECO revision, its views, flat timing
 on it, and the top's ECO. The bases of this commit's scripts, on which the
 ECO is to run for real, are not yet built.
+
+Transition check
+================
+
+The sign-off limits keep the base's 150 ps, so the 100 ps of the late
+change is held by our own check, ``make check-transition`` on the ECO
+revision (``scripts/transition.tcl``). It links the top and four copies of
+the partition flat in ``sta``, one session a mode and corner, and reads the
+slew at every leaf pin and port, signal and clock alike. A pin whose slew
+can't be read fails it, as does a missing input. ``make signoff`` runs it
+with the ECO's constraints.
+
+On 27 December we ran it on the routed base of commit 071e327 (the top's
+``final`` and the partition's third patch round) with the ECO's
+constraints, as a trial on real data. The base was repaired to 150 ps, so
+it fails, as it should:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Pins read
+     - Worst
+     - Signal pins over 100 ps
+   * - func, SS
+     - 656,701
+     - 134.9 ps at ``phy_reg_data[23]``
+     - 2,737
+   * - func, FF
+     - 656,701
+     - 101.6 ps at ``_19085_/B``
+     - 3
+   * - shift, SS and FF
+     - 656,701
+     - as func
+     - 2,737 and 3
+
+Its self-test, ``make check-transition-selftest``, passes only when the
+check fails on missing parasitics and on the synthesized netlists, whose
+reset and scan enable each drive thousands of flops from one cell: there
+it read 540,827 pins and failed with 18,059 ps worst and 4,017 signal pins
+over.
+
+The four-state reset check on the routed netlists of the same base
+(``make check-xprop-gate XCHECK_STAGE=6_final``, as ``make signoff`` runs
+it on the ECO revision) passed: no control output unknown after 1,000
+``clk`` and 200 ``mgmt_clk`` cycles.
