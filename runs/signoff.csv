@@ -2,18 +2,18 @@ name,figure,value
 trn_channel,bench_point_cycles,272
 trn_channel,bench_sweep_end_ns,3219
 trn_channel,bench_sweep_start_ns,1028
-trn_channel,cell_area_um2,5275.12
+trn_channel,cell_area_um2,4925.69
 trn_channel,core_area_um2,21263.4
 trn_channel,die_area_um2,22050
 trn_channel,excepted_endpoints,0
 trn_channel,exceptions,2
-trn_channel,hold_slack_ns,0.005638
+trn_channel,hold_slack_ns,0.010844
 trn_channel,period_ns,1
-trn_channel,power_mw,67.3691
-trn_channel,setup_slack_ns,0.045385
+trn_channel,power_mw,66.9949
+trn_channel,setup_slack_ns,0.037752
 trn_channel,synth_cells,27105
 trn_channel,timed_endpoints,23712
-trn_channel,wire_length_um,282632
+trn_channel,wire_length_um,276150
 trn_top,bench_point_cycles,272
 trn_top,bench_sweep_end_ns,3219
 trn_top,bench_sweep_start_ns,1028

@@ -38,13 +38,12 @@ uncertainty_ns = [0.010, 0.030]
 start = "build/trn_channel/results/asap7/trn_channel/$base_variant/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
-# Moved cells: at most 2% of the base's standard cells. The base that the
-# ECO was first run on (commit 071e327) held 40,824 of them, taps included
-# and fill aside, as eco/eco.tcl counts them, so the bound is 816; it is
-# counted again on the repair stage's base once that is built.
+# Moved cells: at most 2% of the base's standard cells. The repair stage's
+# result holds 36,079 of them, taps included and fill aside, as eco/eco.tcl
+# counts them, so the bound is 721.
 [[goal]]
 figure = "cells_moved"
-max = 816
+max = 721
 
 [[macro]]
 name = "fakeram_256x64"

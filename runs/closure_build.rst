@@ -1,0 +1,104 @@
+=================================
+Build of the closure scripts
+=================================
+
+We built both levels with the scripts of runs/closure.rst in a fresh clone,
+every stage at 8 threads, on 27 December. The partition's base route had
+ended that morning (runs/closure.rst, repeat build). The partition's repair
+stage then ran beside the top's base stages, which read the views of the
+partition's base layout (``views/early``, commit ffb92f5). The top's repair
+stage reads the views of the partition's repair result.
+
+Partition
+=========
+
+The repair stage found the routed base at +71.5 ps setup and +3.1 ps hold
+(the flow's view, extracted parasitics). It made 10 structural edits (two
+scan output buffers and eight scan output repeater chains), repaired 334
+nets over its 105 ps transition aim with 419 buffers, and 391 hold
+endpoints with 407 buffers. Its global route added 131 buffers on 72 nets
+and 16 hold buffers. The detailed route took 1 h 57 min and ended clean:
+
+::
+
+   violations after each iteration: 9801 2483 2120 116 6 5 5 0
+   Total wire length = 276150 um.
+   Total number of vias = 374689.
+
+``signoff run signoff/trn_channel.toml -j 3 --record``, 11:48 to 12:50,
+from the repository's root:
+
+::
+
+   figures: synth_cells=27105 die_area_um2=22050 core_area_um2=21263 cell_area_um2=4925.7
+     wire_length_um=2.7615e+05 power_mw=66.995 period_ns=1 setup_slack_ns=0.037752
+     hold_slack_ns=0.010844 timed_endpoints=23712 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS trn_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` wrote the run's figures to runs/signoff.csv and compared none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off report)
+     - Layout of 071e327, run of 27 December
+     - This build
+   * - Setup, SS
+     - +45.4 ps (``scan_out[0]`` budget); +162.9 ps inside
+     - +37.8 ps (``scan_out[0]`` budget); +130.8 ps inside
+   * - Hold, FF
+     - +5.6 ps
+     - +10.8 ps
+   * - Port skew, SS
+     - 40.2 ps
+     - 30.4 ps
+   * - Clock skew, SS
+     - 62.6 ps
+     - 52.1 ps
+   * - Worst clock slew, TT
+     - 20.7 ps
+     - 38.3 ps
+   * - Placed cells, cell area
+     - 37,886, 5,280.6 um2
+     - 33,141, 4,925.7 um2
+   * - Wire
+     - 283,617 um, 404,570 vias
+     - 276,150 um, 374,689 vias
+   * - Power, IR drop
+     - 67.4 mW, 0.40%
+     - 67.0 mW, 0.22%
+   * - Hold buffers, share of cell area
+     - 9.86%
+     - 3.73% (2,518 cells, 183.6 um2)
+   * - SLVT share of cells
+     - 11.76%
+     - 13.56%
+
+The hold-buffer and SLVT shares come from ``scripts/layout_figures.tcl``,
+on 071e327 in runs/project_checks.rst (run 11) and here on the repair
+result alone. The hold buffers now leave the late change over 6 points of
+the 10% bound. The worst clock slew rose from 20.7 to 38.3 ps at a lane's
+``read_port`` flop, within the 60 ps that sign-off allows at TT.
+
+Top
+===
+
+The top's base stages read the early views (clock insertion 246.7 ps at
+SS; 247.0 ps in the final views). At the clock tree step the register
+tree was balanced to the partition pins with 4 stages, the scan chains were
+ordered again (links between clock nets 3,492 to 511), and hold repair
+inserted 214 buffers. It left one scan input's path to
+``u_centering.result_data[80]`` at -50.9 ps on placement parasitics,
+which the global route's repair mended: hold +15.0 ps with 141 more
+buffers. The detailed route took 1 h 25 min and ended clean (4,692, 731,
+299, 12 and 0 violations; 323,081 um).
+
+The flow's view leaves ``scan_en`` and ``test_mode`` free, and there the
+paths into each partition's ``scan_en`` (-113.3 ps) and from ``rst_n``
+through the reset bypass to two clock gate enables (-48.9 and -42.3 ps on
+placement parasitics) miss. Sign-off holds both ports by case analysis in
+each mode, so these paths are not timed there.
+
+The two views' abstracts differ only in the threshold voltage layers'
+obstruction, which starts at x = 0.061 um in the final view and 0.067 um in
+the early one. Pins, outline and metal obstructions are the same.
