@@ -15,53 +15,47 @@ scripts of commit 071e327 (runs/clean_signoff.rst).
 
 ## Status
 
-The last complete layout is that build of commit 071e327, whose closure
-took three patch rounds a level with settings read on that one build. Its
-partition is **SIGNOFF PASS** in a whole run on 27 December, with the
-outline goals that the limits now carry. The top's whole run of 27
-December on the same layout was stopped by the out-of-memory killer during
-its DRC, beside two detailed routes of 17 GB;
-its run of 26 December passed all 28 design groups and failed `record`
-alone, on a figure since renewed. The top is therefore not yet signed off.
+Both levels are now built by the scripts of this commit, which close by
+construction and by rule, every stage at 8 threads (runs/closure.rst,
+runs/closure_build.rst). The PHY port registers hang on a spine of their
+own, the SRAMs on a clock branch 80 ps ahead of the registers, the scan
+chains are ordered by clock net once the tree stands, and the hold of the
+PHY inputs is repaired against a window for the top's clock branch. The
+top's partition clock branches are built mirrored and equalized after
+routing, and `u_apply` is fenced by the result SRAMs. Each level ends with
+one repair stage on its routed database, and the top's base stages run
+beside the partition's repair stage, from the views of the partition's
+base layout.
 
-The scripts of this commit close by construction and by rule instead, and
-every stage runs at 8 threads (runs/closure.rst). The PHY port registers
-hang on a spine of their own, the SRAMs on a clock branch 80 ps ahead of
-the registers, the scan chains are ordered by clock net once the tree
-stands, and the hold of the PHY inputs is repaired against a window for
-the top's clock branch. The top's partition clock branches are built
-mirrored and equalized after routing, and `u_apply` is fenced by the
-result SRAMs. The patch rounds are gone: each level ends with one repair
-stage on its routed database. Hold repair after the partition's tree now
-inserts 1,946 buffers where it inserted 5,987, and the top's 720 where it
-inserted 3,881. The new partition has been built twice from synthesis
-at 8 threads: the databases are byte for byte the same through global
-routing, and the detailed routes' progress is the same as far as the
-second has come. The first build's route ended with one spacing
-violation at an SRAM edge, which its repair stage is to route again, and
-it carries 5,858 timing repair buffers where the earlier base had 10,101. The new top has been built through its tree only. A
-layout of these scripts has not yet been signed off, so `make signoff` at
-this commit is not yet known to pass.
+The partition of these scripts is **SIGNOFF PASS** in a whole run on 27
+December (28 groups, outline goal included): setup +37.8 ps, hold
++10.8 ps, and its hold buffers take 3.73% of the cell area, where the
+earlier layout's took 9.86%. The top's base routed clean; its repair
+stage had not finished when this commit was made, so the top is not yet
+signed off, and `make signoff` at this commit is not yet known to pass.
+The partition has been built twice from synthesis at 8 threads: the
+databases are byte for byte the same through global routing.
 
 The ECO to the raised hold and transition limits (10 ps hold uncertainty,
-100 ps transition) is written (`eco/`, runs/late_eco.rst) and
-`make signoff` now builds and signs off the ECO revision of both levels. It
-has run once, as a dry run on the partition of commit 071e327: 660 pins
-over 100 ps and flat hold of -3.6 and -5.1 ps at SS and FF were repaired
-before routing with 1,876 cells added and 116 moved (0.28%), and it routed
-to 0 violations. It is not signed off, and the top's ECO has not run.
+100 ps transition) is written (`eco/`, runs/late_eco.rst), and
+`make signoff` builds and signs off the ECO revision of both levels and
+runs the project's checks on it, among them our own check of the 100 ps
+transition at every pin (`make check-transition`). The ECO has run once,
+as a dry run on the partition of commit 071e327, and has not yet run on
+the layouts of these scripts, since the partition's ECO is driven by flat
+hold across the routed top.
 
 ## Targets and results
 
 Figures come from the runs named in the last column, on the layout of
-commit 071e327 unless the row says otherwise; `runs/runs.rst` has the table
+the commit that the row names; `runs/runs.rst` has the table
 of runs and a record of each.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 groups, outline goal included: setup +45.4 ps, hold +5.6 ps, 67.4 mW, die 22,050 um2 | `signoff run signoff/trn_channel.toml`, 27 December, layout of 071e327 (runs/clean_signoff.rst) |
+| Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups, outline goal included: setup +37.8 ps, hold +10.8 ps, 67.0 mW, die 22,050 um2 (layout of 071e327: also SIGNOFF PASS, setup +45.4 ps, hold +5.6 ps) | `signoff run signoff/trn_channel.toml`, 27 December, layout of ffb92f5 (runs/closure_build.rst) |
 | Whole sign-off run, top | SIGNOFF PASS | not yet: the run of 27 December was stopped by the out-of-memory killer during DRC; the run of 26 December passed 28 groups (setup +4.9 ps, hold +9.0 ps, port skew 49.6 ps, drc, lvs, IR 1.10%) and failed `record` alone | `signoff run signoff/trn_top.toml`, 27 December, layout of 071e327 (runs/clean_signoff.rst) |
-| Core clock at SS, routed | 1.0 GHz | met: partition setup +45.4 ps (a scan output's budget), top +4.9 ps (`u_apply.read_word[6]`); hold +5.6 and +9.0 ps at FF | sign-off runs above |
+| Core clock at SS, routed | 1.0 GHz | met: partition setup +37.8 ps (a scan output's budget; ffb92f5), top +4.9 ps (`u_apply.read_word[6]`; 071e327); hold +10.8 and +9.0 ps at FF | sign-off runs above |
 | Partition cells | planned 22,000, corrected to 27,000 | 26,801 at `NUM_SOURCES` 3 (36,938 at 9) | runs/synth_num_sources.rst |
 | Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
 | Partition utilization | 53% | 50.8% placed | CI flow, check_floorplan |
@@ -71,8 +65,8 @@ of runs and a record of each.
 | Mutants | 26 of 30, 14 of 20 | top 29 and 20, channel 28 and 17; the survivors are proved to change nothing that the top can see (`make check-mutant-proofs`; the compare enable only in lanes 3 and 19) | runs/project_checks.rst, runs 9 and 10 |
 | Coverage | 90% lines and branches | top lines 99.5%, branches 98.8%; channel 99.1% and 98.3% | runs/top_routed.rst |
 | Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | met at 5 ps and 150 ps at both levels; the ECO figures are not yet met by a signed-off layout | sign-off runs above |
-| IR drop | 1% partition, 2% top | partition 0.40%, top 1.10% | sign-off `ir` group, runs/clean_signoff.rst |
-| Hold buffers, SLVT share | < 10% of area, <= 32% of cells | partition 9.86% and 11.76%, top 8.61% and 4.33% (071e327); the new scripts insert a third as many hold buffers after the partition's tree | runs/project_checks.rst, run 11; runs/closure.rst |
+| IR drop | 1% partition, 2% top | partition 0.22% (ffb92f5), top 1.10% (071e327) | sign-off `ir` group, runs/closure_build.rst, runs/clean_signoff.rst |
+| Hold buffers, SLVT share | < 10% of area, <= 32% of cells | partition 3.73% and 13.56% (ffb92f5; 9.86% and 11.76% on 071e327), top 8.61% and 4.33% (071e327) | runs/closure_build.rst; runs/project_checks.rst, run 11 |
 | Clock slew | 80 ps | worst 77.8 ps at SS, partition leaf buffer | runs/project_checks.rst, run 11 |
 | Flat timing, port-register band | +-30 ps of the mean | setup +4.9 ps, hold +1.2 ps at SS and +1.7 ps at FF; port registers -8.8 to +26.2 ps (func), -26.6 to +8.5 ps (shift) on 071e327. The new spine puts the partition's port registers within 5 ps of each other, between the modes' means | runs/project_checks.rst, run 11; runs/closure.rst |
 | Top port skew | 50 ps | 49.6 ps (071e327) | sign-off `slack` group |
