@@ -440,3 +440,36 @@ without fill or taps, SRAMs aside.
      - 1,876 cells added, 116 moved
      - n/a
      - late_eco.rst
+   * - partition repair stage on the base of 867eb13, 8 threads, and whole sign-off run
+     - trn_channel
+     - routed, signed off
+     - +37.8 (sign-off; +130.8 inside)
+     - 0
+     - +10.8 FF (sign-off)
+     - n/a
+     - 0 (router and sign-off)
+     - 4,925.7
+     - 33,141
+     - closure_build.rst
+   * - top base with the early views, 8 threads
+     - trn_top
+     - routed
+     - -113.3 (flow's view, partition scan_en; held by case analysis in sign-off)
+     - n/a
+     - +15.0 at global route (flow's view)
+     - n/a
+     - 0 (router)
+     - n/a
+     - n/a
+     - closure_build.rst
+   * - transition check (100 ps) on the routed base of 071e327, ECO constraints
+     - trn_top, flat
+     - routed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,737 signal pins over at SS, 3 at FF
+     - late_eco.rst
