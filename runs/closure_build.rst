@@ -99,6 +99,11 @@ through the reset bypass to two clock gate enables (-48.9 and -42.3 ps on
 placement parasitics) miss. Sign-off holds both ports by case analysis in
 each mode, so these paths are not timed there.
 
-The two views' abstracts differ only in the threshold voltage layers'
-obstruction, which starts at x = 0.061 um in the final view and 0.067 um in
-the early one. Pins, outline and metal obstructions are the same.
+The two views' abstracts have the same outline and pins. They differ in
+the whole-layer obstructions (M1 to M6 and the threshold voltage layers),
+which start at x = 0.061 um in the final view and at 0.067 um in the early
+one, since the repair stage placed a cell nearer the left edge. The top's
+base was routed against the early abstract, so the top's DRC on the flat
+GDS is the check of that edge. The ECO's comparison of its abstract with
+the base's (``eco/eco.mk``) now leaves the obstructions out, because
+``cmp`` would have failed on such a move.
