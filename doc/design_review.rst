@@ -289,7 +289,8 @@ cases those of the late change where the base must make room for it.
        branch placed by rule, scan chains ordered by clock net after the
        tree. The patch rounds are gone. The top's branches and its scan
        inputs follow in the top's flow.
-     - runs/closure.rst, partition clock tree trials and build
+     - runs/closure.rst, partition clock tree trials and build;
+       runs/closure_build.rst, the partition of these scripts SIGNOFF PASS
    * - R3-3
      - The hold buffers leave the late change no room: 9.86% of the
        partition's cell area (limit 10%), about 110 BUFx2 to spare.
@@ -299,7 +300,9 @@ cases those of the late change where the base must make room for it.
        registers, scan links (24%, and 70% at the top) by ordering the
        chains by clock net. Hold repair after the partition's tree
        inserted 1,721 buffers where it inserted 5,987.
-     - runs/closure.rst, where the hold buffers were, and trial 6
+     - runs/closure.rst, where the hold buffers were, and trial 6;
+       runs/closure_build.rst: 3.73% of the partition's cell area after
+       its repair stage
    * - R3-4
      - Margins are thin where the late change needs room: top setup
        +4.9 ps, port skew 49.6 of 50 ps, port band 3.4 ps inside its edge,
@@ -308,7 +311,9 @@ cases those of the late change where the base must make room for it.
      - The spine puts the port registers within about 5 ps of each other
        and 10 ps ahead of the mean. The top's paths are read and mended in
        the top's flow.
-     - open
+     - Partition: port skew 30.4 ps, clock slew 38.3 ps at TT, setup
+       +37.8 ps (runs/closure_build.rst). Top: open, its repair stage not
+       yet signed off
    * - R3-5
      - The README shows two layout pictures of 3.0 and 1.7 MB and opens its
        table with placement figures.
@@ -319,7 +324,8 @@ cases those of the late change where the base must make room for it.
      - Hold buffers of base and ECO together must stay under 10%.
      - High
      - As R3-3.
-     - runs/closure.rst
+     - runs/closure.rst; runs/closure_build.rst: the partition's base
+       takes 3.73%, so the ECO has over 6 points of the 10%
    * - ER-2
      - The ECO's reroute moves setup (12.7 ps on an unedited top path) and
        transition.
