@@ -107,3 +107,40 @@ base was routed against the early abstract, so the top's DRC on the flat
 GDS is the check of that edge. The ECO's comparison of its abstract with
 the base's (``eco/eco.mk``) now leaves the obstructions out, because
 ``cmp`` would have failed on such a move.
+
+Sign-off's timing groups on the top's base (``signoff run
+signoff/trn_top.toml --only slack,clocks -D variant=base -D
+channel_views=early``, 13:10) fail where the repair stage is meant to act:
+hold from ``phy_rdata`` into the partitions, -7.6 ps at SS and -23.4 ps at
+FF (2,089 of 12,280 endpoints at FF), and ``phy_wdata`` output setup,
+-11.3 ps at SS (4 endpoints). The top's registers, from which sign-off
+takes the input delays, were clocked 68 ps before the partitions'
+registers on the routed parasitics, where the tree step's balance on
+placement parasitics had left them 2 ps apart (registers 596.5 ps, against
+the partition pins' 417.7 ps and the view's 247.0 ps of insertion).
+
+The repair stage added three delay stages ahead of the register tree for
+those 68 ps, and two more to the partition trunk's balance; buffered 21
+partition outputs whose loads read over 105 ps; gave 10 clock nets over
+55 ps at SS a stronger driver and a wide rule (the worst, 156.4 ps, on a
+``g_boundary[3]`` branch); and repaired 208 nets over 105 ps with 238
+buffers and hold with 223. Its global route then repaired 1,131 nets with
+1,498 buffers and hold with 534 more, in 45 min, 23 of them in setup
+repair of the flow's view (next section).
+
+Weakness of the top's flow view
+===============================
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that
+one view holds the functional and the shift paths. With the three new
+delay stages, the top registers that both ports' input delays count from
+moved later, and setup repair at the repair stage's global route found 718
+endpoints, nearly all on paths that start at those two ports: into each
+partition's ``scan_en`` (-287 ps) and from ``test_mode`` through the reset
+bypass to ``mgmt_clk`` registers and clock gate enables (-28 ps on
+placement parasitics). Sign-off holds both ports by case analysis in each
+mode, so none of these paths is timed there, but setup repair ran 1,800
+iterations on them, and its log hides any real miss among them. A false
+path from both ports in ``constraints/trn_top/flow.sdc`` would end this
+without changing the shift paths, which start at flops. We have not made
+that change, because it would send the top back to synthesis.
