@@ -119,8 +119,10 @@ registers on the routed parasitics, where the tree step's balance on
 placement parasitics had left them 2 ps apart (registers 596.5 ps, against
 the partition pins' 417.7 ps and the view's 247.0 ps of insertion).
 
-The repair stage added three delay stages ahead of the register tree for
-those 68 ps, and two more to the partition trunk's balance; buffered 21
+The repair stage equalized the four partition clock pins from 408.0 to
+423.7 ps down to 417.2 to 418.7 ps at SS by the threshold voltage of two
+leaf buffers; added three delay stages ahead of the register tree for
+those 68 ps; gave two SRAM clock buffers a feed of their own; buffered 21
 partition outputs whose loads read over 105 ps; gave 10 clock nets over
 55 ps at SS a stronger driver and a wide rule (the worst, 156.4 ps, on a
 ``g_boundary[3]`` branch); and repaired 208 nets over 105 ps with 238
