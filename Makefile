@@ -69,7 +69,10 @@ ci-flow: flow-ci
 # for the top, the late-change ECO of both levels, the sign-off command on
 # each level and revision, then the project's own checks on both revisions.
 # Every step runs, and the target fails if any of them fails.
-.PHONY: signoff implement signoff-runs project-checks
+.PHONY: signoff implement signoff-runs project-checks handoff
+
+# Hand-off views of the base and the ECO revision (flow/flow.mk, eco/eco.mk)
+handoff: handoff-base handoff-eco
 
 implement:
 	$(MAKE) implement-levels

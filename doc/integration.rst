@@ -18,16 +18,20 @@ to place the block, connect it and time it on the chip.
 Hand-off
 ========
 
-``make handoff`` writes the views of each level into
-``build/handoff/<level>/``, with ``<level>`` being ``trn_top`` or
-``trn_channel``. The views of ``trn_top`` are the ones to place. The views of
-``trn_channel`` are given for reference and for flat timing of the chip.
+``make handoff`` writes the views of each level and revision into
+``build/handoff/<revision>/<level>/``, with ``<revision>`` being ``base`` or
+``eco`` and ``<level>`` being ``trn_top`` or ``trn_channel``
+(``make handoff-base`` and ``make handoff-eco`` write one revision). The
+views of ``trn_top`` are the ones to place. The views of ``trn_channel`` are
+given for reference and for flat timing of the chip.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
+   * - ``<level>.odb``
+     - final OpenROAD database
    * - ``<level>.gds``
      - final layout (the GDS of ``trn_top`` holds the layouts of the four
        partitions)
@@ -39,9 +43,17 @@ Hand-off
    * - ``<level>.v``
      - final netlist
    * - ``<level>.spef``
-     - extracted parasitics of the nets of the level
+     - extracted parasitics of the nets of the level. The kit's extraction
+       rules have one RC corner, which serves SS, TT and FF, so there is one
+       SPEF a level
    * - ``<level>_func.sdc``, ``<level>_shift.sdc``
      - constraints of the modes ``func`` and ``shift``, written out flat
+       (the ECO revision's with its 10 ps hold uncertainty)
+   * - ``<level>_pins.csv``
+     - pin order: each signal pin's edge, index along the edge, layer and
+       centre, written from the layout by ``scripts/pin_order.tcl``; the
+       hand-off fails where it differs from the committed
+       ``doc/pins/<level>.csv``
 
 The views of each level come from its routed repair result (variant
 ``repair``), its last layout; the partition's abstract and models are the

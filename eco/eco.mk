@@ -130,3 +130,10 @@ $(ECO_TOP)/6_final.gds: $(ECO_TOP_BASE)/6_final.odb $(ECO_FLAT)/channel_eco/done
     eco/eco.tcl eco/constraints/trn_top/flow.sdc
 	$(call eco_stage,trn_top,$(ECO_TOP_BASE),$(wildcard $(ECO_FLAT)/channel_eco/top_*.tsv),CHANNEL_VIEWS=$(ECO_CHANNEL_VIEWS) CHANNEL_GDS=$(ECO_CHANNEL)/6_final.gds)
 	test -s $@
+
+# HAND-OFF
+# The ECO revision's views, as flow/flow.mk writes the base's, with the
+# ECO's constraints
+.PHONY: handoff-eco
+handoff-eco: eco-trn_top
+	$(call handoff_levels,$(HANDOFF)/eco,$(ECO_REVISION),$(ECO_CHANNEL_VIEWS),eco/)

@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+SHELL := /bin/bash
 # Every stage runs at this thread count, whatever make's command line says:
 # multi-threaded steps such as detailed routing can place and route
 # differently at another count, so a rebuild must use the same one
@@ -168,50 +169,80 @@ implement-levels: trn_channel-early-views
 	$(MAKE) -f flow/flow.mk trn_top-repair
 
 # HAND-OFF
-# Final layout, abstract, timing model a corner, netlist, parasitics and
-# flat constraints a mode of each level, in build/handoff/LEVEL. The
-# partition's abstract and models are its views for the top.
+# Database, layout, abstract, timing model a corner, netlist, parasitics,
+# flat constraints a mode and pin order of each level, in
+# build/handoff/REVISION/LEVEL. The partition's abstract and models are its
+# views for the top. The kit's extraction rules have one RC corner, which
+# serves the slow and the fast corner, so each level has one SPEF.
 HANDOFF = build/handoff
 HANDOFF_MODES = func shift
-handoff_results = $(call results_of,$(1),$(REPAIR_VARIANT))
+PIN_ORDER_LEVELS = trn_channel trn_top
 
-# handoff_copy LEVEL: layout, netlist and parasitics
+# handoff_copy FOLDER LEVEL VARIANT: database, layout, netlist and parasitics
 define handoff_copy
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(call handoff_results,$(1))/6_final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(call handoff_results,$(1))/6_final.spef $(HANDOFF)/$(1)/$(1).spef
+	mkdir -p $(1)/$(2)
+	cp $(call results_of,$(2),$(3))/6_final.odb $(1)/$(2)/$(2).odb
+	cp $(call results_of,$(2),$(3))/6_final.gds $(1)/$(2)/$(2).gds
+	cp $(call results_of,$(2),$(3))/6_final.v $(1)/$(2)/$(2).v
+	cp $(call results_of,$(2),$(3))/6_final.spef $(1)/$(2)/$(2).spef
 endef
 
-# handoff_sdc LEVEL VIEWS: one session a mode, at the slow corner
+# handoff_sdc FOLDER LEVEL VARIANT VIEWS SDC_FOLDER: one session a mode, at
+# the slow corner
 define handoff_sdc
 	for mode in $(HANDOFF_MODES); do \
-	  $(ORFS) $(call orfs_args,$(1)) FLOW_VARIANT=$(notdir $(call handoff_results,$(1))) CORNERS=slow \
-	    CHANNEL_VIEWS=$(2) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/$(1) HANDOFF_MODE=$$mode \
+	  $(ORFS) $(call orfs_args,$(2)) FLOW_VARIANT=$(3) CORNERS=slow \
+	    CHANNEL_VIEWS=$(4) HANDOFF_DIR=$(CURDIR)/$(1)/$(2) HANDOFF_MODE=$$mode HANDOFF_SDC_DIR=$(5) \
 	    RUN_SCRIPT=flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$mode run || exit 1; \
-	  test -s $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+	  test -s $(1)/$(2)/$(2)_$$mode.sdc || exit 1; \
 	done
 endef
 
-.PHONY: handoff
-handoff: implement-levels
-	rm -rf $(HANDOFF)
-	$(call handoff_copy,trn_channel)
-	for corner in slow fast typical; do \
-	  cp $(CHANNEL_VIEWS)/trn_channel_$$corner.lib $(HANDOFF)/trn_channel/trn_channel_$$corner.lib; \
+# handoff_pins FOLDER VARIANT: the pin order written again from each
+# level's layout must equal the committed one (doc/pins)
+define handoff_pins
+	for level in $(PIN_ORDER_LEVELS); do \
+	  PIN_ODB=$(1)/$$level/$$level.odb PIN_ORDER_FILE=$(1)/$$level/$${level}_pins.csv \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || exit 1; \
+	  diff <(grep -v '^#' doc/pins/$$level.csv) <(grep -v '^#' $(1)/$$level/$${level}_pins.csv) \
+	    || { echo "FAIL: $$level's pins differ from doc/pins/$$level.csv"; exit 1; }; \
 	done
-	cp $(CHANNEL_VIEWS)/trn_channel.lef $(HANDOFF)/trn_channel/trn_channel.lef
-	$(call handoff_sdc,trn_channel,$(CHANNEL_VIEWS))
-	$(call handoff_copy,trn_top)
+endef
+
+# handoff_levels FOLDER VARIANT PARTITION_VIEWS SDC_PREFIX
+define handoff_levels
+	rm -rf $(1)
+	$(call handoff_copy,$(1),trn_channel,$(2))
 	for corner in slow fast typical; do \
-	  $(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(REPAIR_VARIANT) CORNERS=$$corner \
-	    CHANNEL_VIEWS=$(CHANNEL_VIEWS) HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/trn_top HANDOFF_CLOCKS="clk 1000 mgmt_clk 5000" \
+	  cp $(3)/trn_channel_$$corner.lib $(1)/trn_channel/trn_channel_$$corner.lib; \
+	done
+	cp $(3)/trn_channel.lef $(1)/trn_channel/trn_channel.lef
+	$(call handoff_sdc,$(1),trn_channel,$(2),$(3),$(4)constraints/trn_channel)
+	$(call handoff_copy,$(1),trn_top,$(2))
+	for corner in slow fast typical; do \
+	  $(ORFS) $(call orfs_args,trn_top) FLOW_VARIANT=$(2) CORNERS=$$corner \
+	    CHANNEL_VIEWS=$(3) HANDOFF_DIR=$(CURDIR)/$(1)/trn_top HANDOFF_CLOCKS="clk 1000 mgmt_clk 5000" \
 	    RUN_SCRIPT=flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner run || exit 1; \
-	  test -s $(HANDOFF)/trn_top/trn_top_$$corner.lib || exit 1; \
+	  test -s $(1)/trn_top/trn_top_$$corner.lib || exit 1; \
 	done
-	test -s $(HANDOFF)/trn_top/trn_top.lef
-	$(call handoff_sdc,trn_top,$(CHANNEL_VIEWS))
-	ls -l $(HANDOFF)/trn_channel $(HANDOFF)/trn_top
+	test -s $(1)/trn_top/trn_top.lef
+	$(call handoff_sdc,$(1),trn_top,$(2),$(3),$(4)constraints/trn_top)
+	$(call handoff_pins,$(1))
+	ls -l $(1)/trn_channel $(1)/trn_top
+endef
+
+# The base revision: each level's repair result
+.PHONY: handoff-base pin-order
+handoff-base: implement-levels
+	$(call handoff_levels,$(HANDOFF)/base,$(REPAIR_VARIANT),$(CHANNEL_VIEWS),)
+
+# Writes doc/pins from each level's repair result. The pins are frozen from
+# the floorplan on, so the file changes only with the floorplan.
+pin-order:
+	for level in $(PIN_ORDER_LEVELS); do \
+	  PIN_ODB=$(call results_of,$$level,$(REPAIR_VARIANT))/6_final.odb PIN_ORDER_FILE=doc/pins/$$level.csv \
+	    openroad -no_init -no_splash -exit scripts/pin_order.tcl || exit 1; \
+	done
 
 # PICTURES
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \

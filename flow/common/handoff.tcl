@@ -18,7 +18,8 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # tree, and are written out as plain constraints
 if {$mode ne ""} {
   set ::clock_tree_built 1
-  source constraints/$level/$mode.sdc
+  set sdc_dir [expr {[info exists ::env(HANDOFF_SDC_DIR)] && $::env(HANDOFF_SDC_DIR) ne "" ? $::env(HANDOFF_SDC_DIR) : "constraints/$level"}]
+  source $sdc_dir/$mode.sdc
   set_propagated_clock [all_clocks]
   report_worst_slack -max
   write_sdc -no_timestamp $handoff/${level}_$mode.sdc

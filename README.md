@@ -117,8 +117,9 @@ Verilator, Icarus Verilog and KLayout.
 | `make early` | `signoff run --early` on the placed partition and the synthesized top |
 | `make coverage` | `signoff run --only coverage` on both levels |
 | `make trn_channel-repair`, `make trn_top-repair` | a level to GDS (variant `base`), then the repair stage `flow/common/repair.tcl` on the routed database, whose result (variant `repair`) is the level's last layout; the top's base stages use the views of the partition's base (`views/early`), its repair stage those of the partition's repair result. `make implement-levels` runs the partition's repair beside the top's base stages |
-| `make handoff` | the hand-off views of both levels from their repair results into `build/handoff/<level>/`: GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, and flat SDC for `func` and `shift` (doc/integration.rst) |
+| `make handoff` | the hand-off views of both levels and both revisions (`make handoff-base`: the repair results; `make handoff-eco`: the ECO revision) into `build/handoff/<revision>/<level>/`: database, GDS, abstract LEF, a Liberty model for each corner, netlist, SPEF, flat SDC for `func` and `shift`, and the pin order, which must equal the committed `doc/pins/<level>.csv` (doc/integration.rst) |
 | `make signoff` | both levels to GDS and through their repair stage, the ECO of both levels, `signoff run` on each level and revision, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers, mutant proofs) and, on the ECO revision, flat timing, layout figures, clock slew, the 100 ps transition check, scan shift and the four-state check on its routed netlists; fails if any fails |
+| `make -f flow/flow.mk pin-order` | writes `doc/pins/<level>.csv`, the pin order of each level, from its repair result (`scripts/pin_order.tcl`) |
 | `make -f flow/flow.mk runs/trn_top.png` | the README's picture, scaled from the flow's image of the top's last layout (`flow/common/picture_scale.py`) |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
 | `make check-mutant-proofs` | SymbiYosys proofs that the mutants surviving the draws of both levels change nothing that the top can see; `make check-mutant-proofs-selftest` passes only when the count proof on a bound of 2047 and the adder proof of a mutant that changes block 1's carry in both fail to pass |
