@@ -130,6 +130,14 @@ buffers and hold with 223. Its global route then repaired 1,131 nets with
 1,498 buffers and hold with 534 more, in 45 min, 23 of them in setup
 repair of the flow's view (next section).
 
+The transition check (``make check-transition`` with the ECO's
+constraints) on the top's base with the partition's repair result read
+609,818 pins: at SS the worst was 289.9 ps at the scan enable of the
+management request FIFO's flops, with 3,309 signal and 16 clock pins over
+100 ps; at FF 266.0 ps, 177 and 15. These are the base's figures before
+its repair stage, which repaired transition to 105 ps and the clock nets
+above.
+
 Weakness of the top's flow view
 ===============================
 
