@@ -154,3 +154,48 @@ iterations on them, and its log hides any real miss among them. A false
 path from both ports in ``constraints/trn_top/flow.sdc`` would end this
 without changing the shift paths, which start at flops. We have not made
 that change, because it would send the top back to synthesis.
+
+Top repair result
+=================
+
+The repair stage's detailed route took 1 h 27 min and ended clean (5,312,
+838, 427, 9 and 0 violations; 325,591 um). Its database, netlist and SPEF
+were written at 14:52; the flow's final report and the GDS merge were
+still running when this record was written. ``signoff run
+signoff/trn_top.toml --only slack,clocks,electrical`` on it, 14:57:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 209 s
+           fail slew/func/SS: 2 pins over; worst g_boundary[0].cfg_rdata[31]$_DFF_P_/D 0.2649 ns (at most 0.15), phy_reg_valid 0.1633 ns (at most 0.15)
+           fail slew/func/FF: 1 pins over; worst g_boundary[0].cfg_rdata[31]$_DFF_P_/D 0.2354 ns (at most 0.15)
+   PASS  slack        36 of 36 items passed, 209 s
+
+Worst slack in the timing reports of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - func
+     - +35.9 ps
+     - +180.5 ps
+     - +12.9 ps
+     - +8.5 ps
+   * - shift
+     - +587.0 ps
+     - +796.5 ps
+     - +12.9 ps
+     - +8.5 ps
+
+The repair stage mended the input hold into the partitions that failed on
+the base. Two pins still break the 150 ps transition limit. The first is the
+net from ``u_channel0``'s ``cfg_rdata[31]``, which the partition ties low. It
+has no arc in the partition's view, so the repair stage's check of such
+outputs read no slew on it, while sign-off reads 264.9 ps. The second is
+the output port ``phy_reg_valid`` (163.3 ps). The clocks group, the flat
+checks and the whole run had not finished.

@@ -30,9 +30,12 @@ base layout.
 The partition of these scripts is **SIGNOFF PASS** in a whole run on 27
 December (28 groups, outline goal included): setup +37.8 ps, hold
 +10.8 ps, and its hold buffers take 3.73% of the cell area, where the
-earlier layout's took 9.86%. The top's base routed clean; its repair
-stage had not finished when this commit was made, so the top is not yet
-signed off, and `make signoff` at this commit is not yet known to pass.
+earlier layout's took 9.86%. The top's base and its repair stage
+routed clean. On the repair result, sign-off's timing groups pass in both
+modes at every corner (setup +35.9 ps at SS, hold +8.5 ps at FF), and its
+electrical group fails on two pins over the 150 ps transition limit
+(runs/closure_build.rst). The top is therefore not yet signed off, and
+`make signoff` at this commit is not yet known to pass.
 The partition has been built twice from synthesis at 8 threads: the
 databases are byte for byte the same through global routing.
 
