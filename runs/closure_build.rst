@@ -199,3 +199,11 @@ has no arc in the partition's view, so the repair stage's check of such
 outputs read no slew on it, while sign-off reads 264.9 ps. The second is
 the output port ``phy_reg_valid`` (163.3 ps). The clocks group, the flat
 checks and the whole run had not finished.
+
+The project's flat timing check (``make check-flat-timing``, both
+netlists, SPEF for each copy) on the two repair results passed in both
+modes and corners: setup +35.9 ps and hold +4.7 ps at SS, hold +10.3 ps
+at FF; ``phy_rdata`` hold at least +52.9 ps at SS and +22.0 ps at FF in
+``u_channel0`` and ``u_channel1``; the port registers +3.2 to +24.0 ps from
+the mean in ``func`` at SS (limit 30 ps). The other project checks were not
+run on these layouts.
