@@ -28,10 +28,11 @@ the same valid/ready rules:
   stays on offer until accepted; ``mgmt_rst_n`` withdraws it. While ``rst_n``
   is asserted ``cmd_valid`` and ``phy_reg_valid`` are low. So no port accepts
   or offers a transfer while the logic behind it is in reset.
-* Each port reacts to its own domain's reset within 3 cycles of its clock
-  (the reset synchronizer). ``mgmt_req_ready`` reacts to ``rst_n`` only once
-  the indication has crossed to ``mgmt_clk``, up to about 4 ``mgmt_clk``
-  cycles; a request accepted in that time is answered with trailer RESET.
+* Each stream port reacts to its own domain's reset within 3 cycles of its
+  clock (the reset synchronizer). ``mgmt_req_ready`` falls, and no new
+  response word is offered, within 4 ``mgmt_clk`` cycles of the ``rst_n``
+  pin falling, once the indication has crossed to ``mgmt_clk``; a request
+  accepted in that time is answered with trailer RESET.
 
 ``cmd`` (burst requests)
 ------------------------
@@ -58,8 +59,12 @@ One request serves all four channels. With ``h`` the handshake cycle:
 handshakes are at least ``S = max(B + G, L - 2)`` cycles apart (B beats, G
 the gap, L the latency). With ``cmd_ready`` and ``phy_reg_ready`` high they
 are exactly ``S`` apart, so a sweep of 256-beat bursts at GAP 16 costs 272
-cycles a point. The first request of a training, and the repeat of a void
-point, is presented 2 cycles after the handshake of its settings word.
+cycles a point. The first point's request, and the repeat of a void point,
+is presented 2 cycles after the handshake of its settings word, or ``S``
+cycles after the previous request's handshake if that is later. The pattern
+load of a read training is presented in the cycle after the clear, one cycle
+before the first point's settings word, and does not wait for that word's
+handshake.
 
 When ``cmd_ready`` is held low, ``cmd_valid`` and ``cmd_data`` are held, and
 the sweep waits. The data window of the point moves with its handshake.
@@ -103,12 +108,14 @@ Resets
    * - Event
      - Seen at the ports
    * - ``rst_n`` alone, no packet in flight
-     - ``cmd_valid``, ``phy_reg_valid`` low; a running training stops;
+     - ``cmd_valid``, ``phy_reg_valid`` low; ``phy_wdata`` zero within 5
+       cycles of the pin; a running training stops;
        registers, role and valid bits return to reset values; ``mgmt_req_ready``
        and ``mgmt_rsp_valid`` low until both domains are out of reset
    * - ``rst_n`` alone while a request is being sent
      - after the reset the rest of that request is accepted and dropped; the
-       request gets a response of header 0 and trailer RESET
+       request gets a response of header 0 and trailer RESET, which can come
+       before the rest of the request has been sent
    * - ``rst_n`` alone while requests are accepted but not answered
      - each gets a response of header 0 and trailer RESET, in order
    * - ``rst_n`` alone while a response is being sent

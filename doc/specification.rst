@@ -133,7 +133,7 @@ the first synchronizer stage taken as a full cycle late:
      - 2 mgmt_clk (10 ns)
      - 2 clk (2 ns)
    * - longest chain
-     - 32 ns
+     - 33 ns
      - 40 ns
 
 Twice the longest chain gives 80 ns, rounded up to 100 ns.
@@ -150,7 +150,9 @@ What a reset of each domain does
   next training clears them. Both halves of both FIFOs are cleared.
   ``cmd_valid`` and ``phy_reg_valid`` fall within 3 cycles of the pin (the
   synchronizer's latency) and stay low while the reset is active, so a
-  request or settings word on offer is withdrawn. The PHY's command path is
+  request or settings word on offer is withdrawn. ``phy_wdata`` is zero
+  within 5 cycles of the pin (synchronizer, top reset flop, partition reset
+  register, port register). The PHY's command path is
   expected to be reset together with the block, since ``rst_n`` comes from
   the PHY's clock domain; bursts in flight are abandoned and read data that
   still returns is ignored. The ``mgmt_clk`` side keeps its framing state
@@ -174,8 +176,10 @@ in that time. A response word already on offer when ``rst_n`` alone is
 asserted stays on offer until it is accepted, as the stream rules require,
 because the ``mgmt_clk`` side that drives it is not in reset; the repair of
 the response starts with the next word. ``mgmt_rst_n`` withdraws it. Each
-port reacts within the latency of its reset synchronizer (3 cycles of its
-clock) after the pin falls.
+stream port reacts to its own domain's reset within the latency of its reset
+synchronizer (3 cycles of its clock) after the pin falls; ``mgmt_req_ready``
+falls, and no new response word is offered, within 4 ``mgmt_clk`` cycles of
+the ``rst_n`` pin falling.
 
 Management stream
 =================
@@ -421,7 +425,9 @@ VREF_RANGE, PASSES, BURST, GAP and LATENCY when TRAIN is accepted, so writes
 to them during a training take effect at the next one. STATUS.busy is set
 when an accepted command is carried out, before the response of its write is
 sent, so a STATUS read after that response sees it. An APPLY of a set that is
-not valid shows busy for at most 4 cycles.
+not valid shows busy for at most 4 cycles. Bits outside the listed fields
+read 0 and ignore writes, and every read-write field reads back as written
+(GAP unclamped).
 
 Channel registers
 =================
@@ -459,6 +465,9 @@ partitions in the same cycle.
      - 0
      - read only; lane L's error counter, which holds the count of the last
        closed point until the next point's first beat
+
+Bits outside the listed fields read 0 and ignore writes, and LANE_SEL, SEED
+and THRESHOLD read back as written (the LANE_SEL source unclamped).
 
 Writes to the channel registers during a training are carried out at once
 and change the points measured after them. The host is expected not to
@@ -552,7 +561,9 @@ Start
 Pattern load
   For a read training, one write burst (operation 1), requested when the
   clear is over, stores the pattern in the DRAM before the first point, at
-  the write settings that the PHY holds.
+  the write settings that the PHY holds. The load is presented one cycle
+  before the first point's settings word and does not wait for its
+  handshake.
   The command path is expected to use the same DRAM location for every
   training burst.
 
@@ -666,9 +677,9 @@ least ``B + G`` cycles apart. Words that no point of the training reaches keep t
 zero of the clear.
 
 The top reads map words through the ``map_*`` port with a fixed latency.
-Sweep accesses and map reads never meet, because the top only reads maps
-while no training is in its sweep. If they do meet, the sweep access is
-carried out and the map read returns zero.
+Sweep accesses (the clear and the commits) and map reads never meet, because
+the top only reads maps while no training is in its sweep. If they do meet,
+the sweep access is carried out and the map read returns zero.
 
 Centering
 =========
@@ -693,12 +704,14 @@ Tie rule
 A lane whose map has no passing point has no eye. The engine reads rows back
 to back, one map word a cycle, without waiting for the zero test of the row
 before; rows read after the accumulators have become zero give area 0 and
-change nothing. Each row therefore costs 8 cycles, and the worst case, every
-point passing, is 36 groups x 528 row pairs x 8 cycles, about 152,000
-cycles. A typical eye stops each ``v1`` loop a row or two after its top
-edge. A full training of one direction therefore takes the sweep (557,000
-cycles at full range and one pass) plus at most 152,000 cycles of
-centering.
+change nothing. Each row therefore costs 8 cycles. A loop over ``v2`` reads
+one row after the row that makes all eight accumulators zero, unless it
+reaches Vref high first, and a centering keeps STATUS.centering set for 8
+cycles per row read plus 23. The worst case, every point passing, is 36
+groups x 528 row pairs x 8 cycles, about 152,000 cycles. A typical eye
+stops each ``v1`` loop a row or two after its top edge. A full training of
+one direction therefore takes the sweep (557,000 cycles at full range and
+one pass) plus at most 152,087 cycles of centering.
 
 The center is the rectangle's midpoint rounded down: delay
 ``(d1 + d2) / 2`` and Vref ``(v1 + v2) / 2``.
@@ -745,7 +758,12 @@ the record, or 0 when the set is not valid.
 APPLY writes, for channel 0 to 3 and lane 0 to 71 in that order, one settings
 word (broadcast 0, direction ``D``, channel, lane, center delay, center Vref)
 for every lane whose record in the current set has the eye bit. A set that is
-not valid for ``D`` writes nothing and the apply ends at once.
+not valid for ``D`` writes nothing and the apply ends at once. An APPLY of a
+valid set reads all 72 record words of its direction, whether or not a lane
+has an eye, and shows STATUS.busy for 577 cycles (applying for the last 576),
+plus 2 cycles for each settings word written and one for each cycle that a
+word waits for its handshake: 1,153 cycles when all 288 lanes have an eye and
+``phy_reg_ready`` is held high.
 
 Concurrent requests
 ===================
@@ -894,7 +912,9 @@ Every port toward the top is registered on both sides of the boundary.
      - out
      - 32
      - read data, at the top's input register 3 cycles after the top's
-       ``cfg_valid`` register (2 cycles at the partition's ports)
+       ``cfg_valid`` register (2 cycles at the partition's ports); a COUNT
+       read returns the counter as it stands in the cycle after ``cfg_valid``
+       is at the partition's port
    * - ``pt_gen``
      - in
      - 1
