@@ -30,7 +30,13 @@ CHANNEL_VIEWS = $(CURDIR)/build/trn_channel/views/$(FLOW_VARIANT)
 CHANNEL_EARLY_VIEWS = $(CURDIR)/build/trn_channel/views/early
 CHANNEL_BASE_GDS = $(CURDIR)/build/trn_channel/results/asap7/trn_channel/$(FLOW_VARIANT)/6_final.gds
 early_views = $(and $(filter trn_top,$(1)),$(filter base,$(FLOW_VARIANT)))
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
+# The flow's Makefile runs each stage's steps as several goals of one make
+# (do-route is do-5_1_grt do-5_2_route ...; do-finish and do-gds likewise),
+# which depend on one another only by order. Under a job server, as in
+# implement-levels' make -j2, it would start them side by side, each step
+# before the database of the one before it is written. -j1 takes each call
+# of the flow out of the job server; make warns that it does so.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile
 orfs_args = DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1) \
   FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   CHANNEL_VIEWS=$(if $(call early_views,$(1)),$(CHANNEL_EARLY_VIEWS) CHANNEL_GDS=$(CHANNEL_BASE_GDS),$(CHANNEL_VIEWS)) \
