@@ -59,7 +59,8 @@ early-top: trn_top-synth
 # CONTINUOUS INTEGRATION
 # The mutant runs include the bench. The groups are independent; make -j3 ci
 # runs them side by side.
-ci: mutants-top mutants-channel coverage-top coverage-channel check-gray check-gray-selftest ci-flow
+ci: mutants-top mutants-channel coverage-top coverage-channel check-gray check-gray-selftest \
+  check-flow-serial check-flow-serial-selftest ci-flow
 
 ci-flow: flow-ci
 	$(MAKE) check-floorplan-selftest early

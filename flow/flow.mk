@@ -294,6 +294,34 @@ check-floorplan:
 	CHECK_ODB=$(call results,trn_channel)/$(CHECK_STAGE).odb CHECK_CONFIG=flow/trn_channel/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 
+# FLOW CALLS OUTSIDE THE JOB SERVER
+# A call of the flow (here the stand-in tests/cases/serial_flow) with two
+# steps that must run in order, beside a job that ends at once, in a
+# make -j2, as implement-levels runs the partition's repair stage. The
+# self-test runs it with ORFS as it stood without -j1 and passes only when
+# the second step fails for want of the first step's file.
+SERIAL = build/flow/serial
+SERIAL_FLOW = $(CURDIR)/tests/cases/serial_flow
+ORFS_IN_JOB_SERVER = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile
+
+.PHONY: check-flow-serial check-flow-serial-selftest serial-steps serial-other
+check-flow-serial:
+	rm -rf $(SERIAL) && mkdir -p $(SERIAL)
+	$(MAKE) -f flow/flow.mk -j2 FLOW_HOME=$(SERIAL_FLOW) serial-steps serial-other
+	grep -q "^serial: step-2 ran after step-1" $(SERIAL)/step-2.txt
+
+serial-steps:
+	$(ORFS) SERIAL_OUT=$(CURDIR)/$(SERIAL) do-steps
+
+serial-other:
+	@true
+
+check-flow-serial-selftest:
+	mkdir -p $(SERIAL)_selftest
+	! $(MAKE) -f flow/flow.mk check-flow-serial SERIAL=$(SERIAL)_selftest/run 'ORFS=$(ORFS_IN_JOB_SERVER)' \
+	  > $(SERIAL)_selftest/run.log 2>&1
+	grep -q "^make.*\*\*\* \[.*step-2\] Error" $(SERIAL)_selftest/run.log
+
 # CHECK SELF-TESTS
 # Each check must fail on a copy of the placed partition, or of its
 # settings, that breaks one rule.

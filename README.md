@@ -113,7 +113,7 @@ Verilator, Icarus Verilog and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench of both levels through sign-off, the partition flow through global placement with its checks, the early sign-off of the placed partition and the synthesized top, the Gray pointer proof and its self-test |
+| `make ci` | the test command: bench of both levels through sign-off, the partition flow through global placement with its checks, the early sign-off of the placed partition and the synthesized top, the Gray pointer proof and its self-test, and the check that calls of the flow run their steps in order |
 | `make bench` | `signoff run --only lock,design,bench` on both levels |
 | `make mutants` | the same with mutants |
 | `make trn_channel-place`, `make trn_top-place` | flow of a level through placement, into `build/LEVEL/` |
@@ -124,6 +124,7 @@ Verilator, Icarus Verilog and KLayout.
 | `make signoff` | both levels to GDS and through their repair stage, the ECO of both levels, `signoff run` on each level and revision, then the project's checks (flat timing, layout figures, clock slew, scan shift, four-state reset, Gray pointers, mutant proofs) and, on the ECO revision, flat timing, layout figures, clock slew, the 100 ps transition check, scan shift and the four-state check on its routed netlists; fails if any fails |
 | `make -f flow/flow.mk pin-order` | writes `doc/pins/<level>.csv`, the pin order of each level, from its repair result (`scripts/pin_order.tcl`) |
 | `make -f flow/flow.mk runs/trn_top.png` | the README's picture, scaled from the flow's image of the top's last layout (`flow/common/picture_scale.py`) |
+| `make check-flow-serial` | a call of the flow's Makefile, as `flow/flow.mk` makes it (`-j1`), inside a `make -j2` with a free job slot, on a stand-in (`tests/cases/serial_flow`) whose second step needs the first step's file; `make check-flow-serial-selftest` passes only when the same call without `-j1` fails on that step |
 | `make check-gray` | proves with SymbiYosys (abc pdr, both clocks free) that the management FIFO's write and read pointers are Gray codes of their counts and change at most one bit per edge of their own clock between clears; `make check-gray-selftest` runs the same proof on two broken copies of the FIFO and passes only when both fail on the expected assertion |
 | `make check-mutant-proofs` | SymbiYosys proofs that the mutants surviving the draws of both levels change nothing that the top can see; `make check-mutant-proofs-selftest` passes only when the count proof on a bound of 2047 and the adder proof of a mutant that changes block 1's carry in both fail to pass |
 
