@@ -75,7 +75,7 @@ of runs and a record of each.
 | Top port skew | 50 ps | 49.6 ps (071e327) | sign-off `slack` group |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk | flow scan_chains.rpt |
 | Repeat build | the same layout at the pinned thread count | partition from synthesis through global routing: identical databases (new scripts, two builds at 8 threads); detailed route the same as far as compared, not finished | runs/closure.rst |
-| `make signoff` from a clean checkout | one run passes at both levels | not yet with this commit's scripts | runs/closure.rst |
+| `make signoff` from a clean checkout | one run passes at both levels | not yet: the run of 28 December built both levels through their repair stage and was stopped during the partition's ECO | runs/make_signoff.rst |
 
 What is open stands in `signoff/pending` with its figure.
 
