@@ -98,7 +98,7 @@ $(1)-repair:
 	$$(MAKE) -f flow/flow.mk $(1)-orfs-finish
 	$$(MAKE) -f flow/flow.mk $$(call results_of,$(1),$$(REPAIR_VARIANT))/6_final.gds
 
-$$(call results_of,$(1),$$(REPAIR_VARIANT))/6_final.gds: $$(call results,$(1))/6_final.odb flow/common/repair.tcl $(2)
+$$(call results_of,$(1),$$(REPAIR_VARIANT))/6_final.gds: $$(call results,$(1))/6_final.odb flow/common/repair.tcl flow/$(1)/config.mk $(2)
 	mkdir -p $$(call results_of,$(1),$$(REPAIR_VARIANT))
 	cp $$(call results,$(1))/6_final.odb $$(call results_of,$(1),$$(REPAIR_VARIANT))/5_repair_source.odb
 	cp $$(call results,$(1))/6_final.sdc $$(call results_of,$(1),$$(REPAIR_VARIANT))/5_repair_source.sdc

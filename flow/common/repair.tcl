@@ -31,6 +31,40 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_repair_source.odb 5_repair_source.sdc
 set block [ord::get_db_block]
+
+# PARTITION ABSTRACT OF THE FINAL VIEWS
+# The top's base stages place the partition as the abstract of its base
+# layout (views/early), and the database keeps that master. Where
+# REPAIR_VIEWS_MASTER names it (the top), the partition's instances take the
+# master of CHANNEL_VIEWS, the views of the layout that the top merges:
+# in the run of 28 December the two abstracts' obstructions began 6 nm
+# apart (x 0.067 and 0.061 um) and sign-off's macros group failed the top
+# on the 12 differences (runs/make_signoff.rst). The LEF is read under a
+# second name first, as a library of the master's name still exists.
+if {[info exists ::env(REPAIR_VIEWS_MASTER)] && $::env(REPAIR_VIEWS_MASTER) ne ""} {
+  set views_name $::env(REPAIR_VIEWS_MASTER)
+  set db [ord::get_db]
+  set lef $::env(CHANNEL_VIEWS)/$views_name.lef
+  file copy -force $lef $::env(RESULTS_DIR)/${views_name}_swap.lef
+  foreach {file lib_name} [list $::env(RESULTS_DIR)/${views_name}_swap.lef ${views_name}_swap $lef $views_name] {
+    set old [$db findMaster $views_name]
+    set old_lib [$old getLib]
+    read_lef $file
+    set new [[$db findLib $lib_name] findMaster $views_name]
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] eq $old} {
+        if {![$inst swapMaster $new]} {
+          utl::error FLW 995 "[$inst getName]: master $views_name of $file does not fit"
+        }
+        incr swapped
+      }
+    }
+    odb::dbLib_destroy $old_lib
+  }
+  file delete $::env(RESULTS_DIR)/${views_name}_swap.lef
+  utl::info FLW 996 "$swapped instances of $views_name take the master of $lef"
+}
 set ::clock_tree_built 1
 source $::env(TRN_SDC)
 set_propagated_clock [all_clocks]
@@ -300,15 +334,39 @@ proc free_column {block pin_x y_low y_high halo} {
   return $best
 }
 
+# Where REPAIR_OUTPUT_PORTS is set (the top), every other output port whose
+# driver stands more than REPAIR_OUTPUT_PORT_REACH um from its pin gets such
+# a chain too: top run of 28 December, phy_reg_valid read 163.3 ps at SS
+# (limit 150) with its BUFx4 driver 117 um from the pin on the bottom
+# edge, a wire that the resizer left as it was (runs/make_signoff.rst).
 set um [$block getDbUnitsPerMicron]
 set repeat_step [expr {40 * $um}]
+set output_ports {}
+set output_reach 0
+if {[info exists ::env(REPAIR_OUTPUT_PORTS)] && $::env(REPAIR_OUTPUT_PORTS) ne ""} {
+  set output_ports $::env(REPAIR_OUTPUT_PORTS)
+  set output_reach [expr {$::env(REPAIR_OUTPUT_PORT_REACH) * $um}]
+}
 foreach bterm [$block getBTerms] {
+  set reach $repeat_step
   if {![string match scan_out* [$bterm getName]]} {
-    continue
+    set listed 0
+    foreach pattern $output_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set listed 1
+      }
+    }
+    if {!$listed || [$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set reach $output_reach
   }
   set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
   set driver [net_driver $net]
-  if {$driver eq ""} {
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
@@ -316,7 +374,7 @@ foreach bterm [$block getBTerms] {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set core [$block getCoreArea]
   set pin_y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $repeat_step} {
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= $reach} {
     continue
   }
   set column [free_column $block $pin_x [expr {min($driver_y, $pin_y)}] [expr {max($driver_y, $pin_y)}] [expr {3 * $um}]]
@@ -330,13 +388,20 @@ foreach bterm [$block getBTerms] {
   set length [expr {$leg1 + $leg2}]
   set count [expr {max(1, int(ceil(double($length) / $repeat_step)))}]
   set port_index [regsub -all {[^0-9]} [$bterm getName] ""]
+  set feed_name scan_out_feed_$port_index
+  set repeat_stem scan_out_repeat_$port_index
+  if {![string match scan_out* [$bterm getName]]} {
+    set port_stem [string map {[ _ ] ""} [$bterm getName]]
+    set feed_name port_feed_$port_stem
+    set repeat_stem port_repeat_$port_stem
+  }
   $bterm disconnect
   # A net named as its port is that port in the written Verilog: left so,
   # the driver's net and the last repeater's would both be the port, a loop
   # through the chain with two drivers (the sign-off structure group found
   # this on the first run with repeaters)
   if {[$net getName] eq [$bterm getName]} {
-    $net rename "scan_out_feed_$port_index"
+    $net rename $feed_name
   }
   set feed $net
   for {set k 1} {$k <= $count} {incr k} {
@@ -348,8 +413,8 @@ foreach bterm [$block getBTerms] {
       set x $column
       set y [expr {$driver_y + ($pin_y > $driver_y ? 1 : -1) * ($along - $leg1)}]
     }
-    set buffer [odb::dbInst_create $block $port_master scan_out_repeat_${port_index}_$k]
-    set out [odb::dbNet_create $block scan_out_repeat_${port_index}_${k}_net]
+    set buffer [odb::dbInst_create $block $port_master ${repeat_stem}_$k]
+    set out [odb::dbNet_create $block ${repeat_stem}_${k}_net]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $out
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
@@ -511,6 +576,7 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)] && $::env(REPAIR_CLOCK_SLEW) ne ""} {
   create_ndr -name clock_wide -width $rules -spacing $rules
   set wide_rule [$block findNonDefaultRule clock_wide]
   set clock_nets 0
+  set clock_splits 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -541,6 +607,68 @@ if {[info exists ::env(REPAIR_CLOCK_SLEW)] && $::env(REPAIR_CLOCK_SLEW) ne ""} {
     }
     set inst [$driver getInst]
     set old [[$inst getMaster] getName]
+    # A net whose sinks stand far from its driver is split: a stronger
+    # driver does not shorten its wire. Top run of 28 December: the BUFx12
+    # on clknet_3_7_0_g_boundary[3].output_clk stood 124 um from the eight
+    # registers it clocks, and they read 145.3 ps at TT (limit 60) after
+    # routing (runs/make_signoff.rst). The sinks nearer the far end than the
+    # driver, but for the tree builder's load cells, get a buffer of the
+    # driver's master, or a row of them, between the driver and their centre.
+    lassign [$inst getLocation] driver_x driver_y
+    set far {}
+    set far_x 0.0
+    set far_y 0.0
+    set reach 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      set reach [expr {max($reach, $distance)}]
+      lappend far [list $iterm $x $y $distance]
+    }
+    if {[info exists ::env(REPAIR_CLOCK_SPLIT)] && $reach > $::env(REPAIR_CLOCK_SPLIT) * $um} {
+      set moved_sinks {}
+      foreach entry $far {
+        lassign $entry iterm x y distance
+        if {$distance > $reach / 2} {
+          lappend moved_sinks $iterm
+          set far_x [expr {$far_x + $x}]
+          set far_y [expr {$far_y + $y}]
+        }
+      }
+      set far_x [expr {$far_x / [llength $moved_sinks]}]
+      set far_y [expr {$far_y / [llength $moved_sinks]}]
+      # Buffers at most REPAIR_CLOCK_SPLIT_STEP um apart: on the net above,
+      # one buffer halfway left the eight registers at 64.0 ps at TT behind
+      # 67 um of wire
+      set span [expr {abs($far_x - $driver_x) + abs($far_y - $driver_y)}]
+      set count [expr {max(1, int(ceil(double($reach) / ($::env(REPAIR_CLOCK_SPLIT_STEP) * $um))) - 1)}]
+      set feed $net
+      set names {}
+      for {set k 1} {$k <= $count} {incr k} {
+        set split_name clock_split_[incr clock_splits]
+        set split [odb::dbInst_create $block [$inst getMaster] $split_name]
+        set split_net [odb::dbNet_create $block ${split_name}_net]
+        $split_net setSigType CLOCK
+        $split_net setNonDefaultRule $wide_rule
+        [$split findITerm A] connect $feed
+        [$split findITerm Y] connect $split_net
+        $split setLocation [expr {int($driver_x + ($far_x - $driver_x) * $k / ($count + 1))}] \
+          [expr {int($driver_y + ($far_y - $driver_y) * $k / ($count + 1))}]
+        $split setPlacementStatus PLACED
+        set feed $split_net
+        lappend names $split_name
+      }
+      foreach iterm $moved_sinks {
+        $iterm disconnect
+        $iterm connect $feed
+      }
+      utl::info FLW 993 [format "Clock net %s: %d sinks up to %.1f um from %s moved behind %s, %.1f um apart" \
+        [$net getName] [llength $moved_sinks] [expr {double($reach) / $um}] [$inst getName] [join $names ", "] \
+        [expr {$span / ($count + 1.0) / $um}]]
+    }
     set new ""
     if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $old -> size vt]} {
       set new [expr {$size < 12 ? "BUFx12_ASAP7_75t_$vt" : ($size == 12 ? "BUFx16f_ASAP7_75t_$vt" : "")}]
@@ -601,6 +729,42 @@ if {[info exists ::env(REPAIR_BALANCE_MASTER)] && $::env(REPAIR_BALANCE_MASTER) 
       $buffer setPlacementStatus PLACED
       utl::info FLW 960 [format "%s: %.1f ps at its loads; buffered beside the pin" [$iterm getName] $worst]
       incr pin_buffers
+      # Loads far from the pin get repeaters at most 40 um apart on the way
+      # to their centre: the new net has no parasitics here, so the resizer
+      # below reads it as a wire of no length. Top run of 28 December: the
+      # pin buffer of u_channel0/cfg_rdata[31] stood 213 um from its one
+      # load, which read 264.9 ps at SS (limit 150; runs/make_signoff.rst).
+      if {[info exists ::env(REPAIR_PIN_REACH)]} {
+        set load_x 0.0
+        set load_y 0.0
+        foreach load $loads {
+          lassign [[$load getInst] getLocation] x y
+          set load_x [expr {$load_x + double($x) / [llength $loads]}]
+          set load_y [expr {$load_y + double($y) / [llength $loads]}]
+        }
+        set length [expr {abs($load_x - $pin_x) + abs($load_y - $pin_y)}]
+        if {$length > $::env(REPAIR_PIN_REACH) * $um} {
+          set count [expr {int(ceil($length / $repeat_step))}]
+          foreach load $loads {
+            $load disconnect
+          }
+          set feed $new_net
+          for {set k 1} {$k <= $count} {incr k} {
+            set repeater [odb::dbInst_create $block $port_master partition_pin_repeat_${suffix}_$k]
+            set out [odb::dbNet_create $block partition_pin_repeat_${suffix}_${k}_net]
+            [$repeater findITerm A] connect $feed
+            [$repeater findITerm Y] connect $out
+            $repeater setLocation [expr {int($pin_x + ($load_x - $pin_x) * $k / $count)}] \
+              [expr {int($pin_y + ($load_y - $pin_y) * $k / $count)}]
+            $repeater setPlacementStatus PLACED
+            set feed $out
+          }
+          foreach load $loads {
+            $load connect $feed
+          }
+          utl::info FLW 994 [format "%s: %d repeaters over %.1f um to its loads" [$iterm getName] $count [expr {$length / $um}]]
+        }
+      }
     }
   }
   utl::info FLW 961 "$pin_buffers partition outputs buffered"

@@ -6,6 +6,11 @@
 source flow/common/floorplan_util.tcl
 set block [ord::get_db_block]
 set row_pitch 2.16
+# Matched against the instance name without the backslashes that the
+# database keeps before brackets: with them, the pattern matched no
+# synchronizer, and the top's mgmt_clk chain ended on the first stage of a
+# pointer synchronizer (sign-off crossings, run of 28 December,
+# runs/make_signoff.rst)
 set sync_first_stage {*sync*.stage\[0\]*}
 
 proc trace_clock_port {net} {
@@ -113,7 +118,7 @@ foreach {clock first count} $::env(SCAN_CHAINS) {
     }
 
     # No chain ends on the first stage of a synchronizer
-    if {[string match $sync_first_stage [[lindex $order end] getName]]} {
+    if {[string match $sync_first_stage [string map {\\ ""} [[lindex $order end] getName]]]} {
       set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
     }
 

@@ -90,6 +90,20 @@ export REPAIR_BALANCE_MASTER = trn_channel
 export REPAIR_BALANCE_CLOCK = clk
 export REPAIR_BALANCE_MARGIN = 0
 export REPAIR_CLOCK_SLEW = 55
+# Of those, a net with a sink more than 80 um from its driver is split by
+# buffers at most 60 um apart: in trial runs of the top's repair stage on
+# the base of 28 December, one buffer halfway mended nets that reached 90
+# to 119 um and left 64.0 ps at TT (limit 60) on one of 135 um, and two
+# buffers mended that one (runs/make_signoff.rst). A partition output's pin
+# buffer whose loads stand more than 70 um away drives them through
+# repeaters, as does an output port's driver more than 70 um from its pin
+# (flow/common/repair.tcl)
+export REPAIR_CLOCK_SPLIT = 80
+export REPAIR_CLOCK_SPLIT_STEP = 60
+export REPAIR_VIEWS_MASTER = trn_channel
+export REPAIR_PIN_REACH = 70
+export REPAIR_OUTPUT_PORTS = *
+export REPAIR_OUTPUT_PORT_REACH = 70
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
