@@ -27,26 +27,32 @@ one repair stage on its routed database, and the top's base stages run
 beside the partition's repair stage, from the views of the partition's
 base layout.
 
-The partition of these scripts is **SIGNOFF PASS** in a whole run on 27
-December (28 groups, outline goal included): setup +37.8 ps, hold
-+10.8 ps, and its hold buffers take 3.73% of the cell area, where the
-earlier layout's took 9.86%. The top's base and its repair stage
-routed clean. On the repair result, sign-off's timing groups pass in both
-modes at every corner (setup +35.9 ps at SS, hold +8.5 ps at FF), and its
-electrical group fails on two pins over the 150 ps transition limit
-(runs/closure_build.rst). The top is therefore not yet signed off, and
-`make signoff` at this commit is not yet known to pass.
-The partition has been built twice from synthesis at 8 threads: the
-databases are byte for byte the same through global routing.
+`make signoff` from a clean checkout of these scripts' previous commit
+(8011c80) ran every stage of both levels and both ECOs on 28 December
+(runs/make_signoff.rst). In it the partition is **SIGNOFF PASS** (29
+groups; setup +37.8 ps, hold +10.8 ps). The top failed four groups on its
+repair result, with timing met (setup +35.9 ps at SS, hold +8.5 ps at FF):
+crossings (the `mgmt_clk` scan chain ended on a synchronizer's first
+stage), electrical (two pins at 264.9 and 163.3 ps against 150 ps), clocks
+(slew 145.29 ps at TT against 60 ps, at 8 registers 124 um from their
+buffer) and macros (the partition's abstract in the top's database was
+that of its base layout, 6 nm off the final one), and its record group
+failed on figures recorded from an earlier layout. The scripts of this
+commit are to mend the four groups. In two trials of the top's repair stage
+alone, on the same base, electrical and macros passed; clock slew was
+64.03 ps in the first trial and 92.85 ps on another net in the second (the
+committed settings take the part of each trial that worked, and have not
+run), and the second trial missed setup by 6.2 ps on one path. `make
+signoff` on these scripts has not run, so the top is not yet signed off. The partition has been built twice from synthesis at 8
+threads: the databases are byte for byte the same through global routing.
 
 The ECO to the raised hold and transition limits (10 ps hold uncertainty,
-100 ps transition) is written (`eco/`, runs/late_eco.rst), and
-`make signoff` builds and signs off the ECO revision of both levels and
-runs the project's checks on it, among them our own check of the 100 ps
-transition at every pin (`make check-transition`). The ECO has run once,
-as a dry run on the partition of commit 071e327, and has not yet run on
-the layouts of these scripts, since the partition's ECO is driven by flat
-hold across the routed top.
+100 ps transition) is written (`eco/`, runs/late_eco.rst) and ran in that
+`make signoff` at both levels. The partition's ECO revision passed 29
+groups there and failed only record, for want of a recorded row; a second
+run that recorded it was **SIGNOFF PASS trn_channel-eco** (runs/make_signoff.rst); the top's ECO revision passed timing and failed
+electrical on 15 pins over 100 ps, the nets of the top's own misses among
+them. Its whole run was stopped unfinished.
 
 ## Targets and results
 
@@ -56,8 +62,8 @@ of runs and a record of each.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups, outline goal included: setup +37.8 ps, hold +10.8 ps, 67.0 mW, die 22,050 um2 (layout of 071e327: also SIGNOFF PASS, setup +45.4 ps, hold +5.6 ps) | `signoff run signoff/trn_channel.toml`, 27 December, layout of ffb92f5 (runs/closure_build.rst) |
-| Whole sign-off run, top | SIGNOFF PASS | not yet: the run of 27 December was stopped by the out-of-memory killer during DRC; the run of 26 December passed 28 groups (setup +4.9 ps, hold +9.0 ps, port skew 49.6 ps, drc, lvs, IR 1.10%) and failed `record` alone | `signoff run signoff/trn_top.toml`, 27 December, layout of 071e327 (runs/clean_signoff.rst) |
+| Whole sign-off run, partition | SIGNOFF PASS | **SIGNOFF PASS**, 29 groups, in `make signoff` from a clean checkout: setup +37.8 ps, hold +10.8 ps, 67.0 mW, die 22,050 um2 (also SIGNOFF PASS on 27 December, 28 groups, and on the layout of 071e327) | `make signoff`, 28 December, scripts of 8011c80 (runs/make_signoff.rst) |
+| Whole sign-off run, top | SIGNOFF PASS | not yet: SIGNOFF FAIL on crossings, electrical (264.9 and 163.3 ps), clocks (slew 145.29 ps at TT), macros and record; 25 groups pass, setup +35.9 ps, hold +8.5 ps, drc and lvs pass. The mending scripts of this commit are measured on the repair stage alone | `make signoff`, 28 December, scripts of 8011c80 (runs/make_signoff.rst) |
 | Core clock at SS, routed | 1.0 GHz | met: partition setup +37.8 ps (a scan output's budget; ffb92f5), top +4.9 ps (`u_apply.read_word[6]`; 071e327); hold +10.8 and +9.0 ps at FF | sign-off runs above |
 | Partition cells | planned 22,000, corrected to 27,000 | 26,801 at `NUM_SOURCES` 3 (36,938 at 9) | runs/synth_num_sources.rst |
 | Top own cells | planned 15,000, corrected to 17,500 | 17,506 | runs/synth_num_sources.rst |
@@ -67,7 +73,7 @@ of runs and a record of each.
 | Bench, 12 runs | all pass, under 40 s together | 12 of 12 pass at both levels | runs/top_routed.rst, function groups |
 | Mutants | 26 of 30, 14 of 20 | top 29 and 20, channel 28 and 17; the survivors are proved to change nothing that the top can see (`make check-mutant-proofs`; the compare enable only in lanes 3 and 19) | runs/project_checks.rst, runs 9 and 10 |
 | Coverage | 90% lines and branches | top lines 99.5%, branches 98.8%; channel 99.1% and 98.3% | runs/top_routed.rst |
-| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | met at 5 ps and 150 ps at both levels; the ECO figures are not yet met by a signed-off layout | sign-off runs above |
+| Hold uncertainty, transition | 5 ps, 150 ps (10 ps, 100 ps after the ECO) | hold met at 5 ps at both levels; 150 ps met in the partition and missed at the top on 2 pins (264.9 ps worst); the ECO revision: partition meets 10 ps and 100 ps (sign-off slack and electrical), top misses 100 ps on 15 pins (237.6 ps worst) | `make signoff`, 28 December (runs/make_signoff.rst) |
 | IR drop | 1% partition, 2% top | partition 0.22% (ffb92f5), top 1.10% (071e327) | sign-off `ir` group, runs/closure_build.rst, runs/clean_signoff.rst |
 | Hold buffers, SLVT share | < 10% of area, <= 32% of cells | partition 3.73% and 13.56% (ffb92f5; 9.86% and 11.76% on 071e327), top 8.61% and 4.33% (071e327) | runs/closure_build.rst; runs/project_checks.rst, run 11 |
 | Clock slew | 80 ps | worst 77.8 ps at SS, partition leaf buffer | runs/project_checks.rst, run 11 |
@@ -75,7 +81,7 @@ of runs and a record of each.
 | Top port skew | 50 ps | 49.6 ps (071e327) | sign-off `slack` group |
 | Scan chains | about 1,000 flops at most | partition 10 of 520; top 5 on clk and 1 on mgmt_clk | flow scan_chains.rpt |
 | Repeat build | the same layout at the pinned thread count | partition from synthesis through global routing: identical databases (new scripts, two builds at 8 threads); detailed route the same as far as compared, not finished | runs/closure.rst |
-| `make signoff` from a clean checkout | one run passes at both levels | not yet: the run of 28 December built both levels through their repair stage and was stopped during the partition's ECO | runs/make_signoff.rst |
+| `make signoff` from a clean checkout | one run passes at both levels | not yet: on 28 December every stage ran and the partition passed; the top failed four groups (row above). Not yet run on this commit's scripts | runs/make_signoff.rst |
 
 What is open stands in `signoff/pending` with its figure.
 
