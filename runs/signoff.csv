@@ -14,6 +14,21 @@ trn_channel,setup_slack_ns,0.037752
 trn_channel,synth_cells,27105
 trn_channel,timed_endpoints,23712
 trn_channel,wire_length_um,276150
+trn_channel-eco,bench_point_cycles,272
+trn_channel-eco,bench_sweep_end_ns,3219
+trn_channel-eco,bench_sweep_start_ns,1028
+trn_channel-eco,cell_area_um2,5112.77
+trn_channel-eco,core_area_um2,21263.4
+trn_channel-eco,die_area_um2,22050
+trn_channel-eco,excepted_endpoints,0
+trn_channel-eco,exceptions,2
+trn_channel-eco,hold_slack_ns,0.001471
+trn_channel-eco,period_ns,1
+trn_channel-eco,power_mw,67.0178
+trn_channel-eco,setup_slack_ns,0.037166
+trn_channel-eco,synth_cells,27105
+trn_channel-eco,timed_endpoints,23712
+trn_channel-eco,wire_length_um,278104
 trn_top,bench_point_cycles,272
 trn_top,bench_sweep_end_ns,3219
 trn_top,bench_sweep_start_ns,1028
